@@ -125,8 +125,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Both resets assert asynchronously and release through a two-stage
 # synchronizer, so their port paths keep only a bound on the wire to the
-# synchronizers, one core cycle, and no hold check.
+# synchronizers, one core cycle, and no hold check. An asynchronous input has
+# no relation to the tree's arrival, so the bound counts from the port at the
+# clock's edge and not from the mean register arrival.
 set reset_inputs [get_ports {rst_n axi_aresetn}]
-set_input_delay {*}$outside 0 $reset_inputs
+set_input_delay -clock clk 0 $reset_inputs
 set_max_delay $period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

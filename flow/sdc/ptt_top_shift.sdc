@@ -70,8 +70,9 @@ set_output_delay {*}$outside -min 0 $quiet_outputs
 
 # test_mode bypasses the reset synchronizers, so the resets reach the plain
 # reset stages straight from the ports. Both stay asynchronous at the ports,
-# so they keep a bound of 40% of the shift period and no hold check.
+# so they keep a bound of 40% of the shift period and no hold check, counted
+# from the port at the clock's edge as in func.
 set reset_inputs [get_ports {rst_n axi_aresetn}]
-set_input_delay {*}$outside 0 $reset_inputs
+set_input_delay -clock clk 0 $reset_inputs
 set_max_delay 4000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

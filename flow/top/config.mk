@@ -103,6 +103,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place_repair.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/tile/wire_rc.tcl
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 
+# The tree builder's own segment table buffered the H-tree every 35 to 45 um,
+# 13 buffers from the root to a register, each driving 10 to 20 ps slews.
+# A buffer every 100 um halves that count (7 to a register, 5 to a tile pin);
+# in a trial on the placed top it took the mean register arrival about 100 ps
+# earlier, before the branch trim of cts_repair.tcl.
+export CTS_BUF_DISTANCE      = 100
+
 # The banks leave the tree before it is built and get their own clock
 # buffers after it. Timing repair waits for POST_CTS_TCL, which reads the SDC
 # again with the tree built. SDC_FILE is unset by then, so the path has its
@@ -116,8 +123,19 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/cts_repair.tcl
 # Routing and finishing
 # -----------------------------------------------------------------------------
 
+# Before global routing: a buffer tree on scan_en, and the top's own routing
+# adjustment.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
+
 # ASAP7 has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
+
+# The repair round after global routing re-routes every net it touches. On
+# the top built on the stand-in views its incremental route alone took 32
+# minutes, and its setup repair had not ended after another half hour. Timing
+# is repaired after the tree, on placement parasitics, and left at that for
+# the first full pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export ADDITIONAL_GDS       = $(TILE_VIEWS)/final.gds
 export PRE_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/top/final_report.tcl

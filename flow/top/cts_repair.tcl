@@ -211,6 +211,14 @@ proc nearby_taps {taps pin_box corner target} {
 
 set ::tap_reach {60000 120000}
 
+# A tap may arrive up to this many delay buffers earlier than wanted; the
+# difference is made up with delay buffers in front of the moved pin. The
+# tree builder hung the leaf of the track input registers, at the west edge,
+# from a tap 428 um away behind three wire buffers, 214 ps late at the fast
+# corner, and no tap within reach arrived inside one buffer delay of what
+# that leaf needed.
+set ::tap_delays 6
+
 # Buffers left without a load, with the dummy loads on their nets.
 proc prune {net} {
   while {$net ne "NULL"} {
@@ -313,8 +321,9 @@ proc free_mean {groups} {
 # whose registers are off the free registers' mean by more than half a buffer
 # delay gets buffers added in front of it, or removed from its own chain. A
 # gate late by a whole buffer, or a leaf buffer late by two, without such a
-# chain moves to a net of the free clock within 120 um that arrives up to one
-# buffer earlier than it needs, one a net, so that no net is overloaded.
+# chain moves to a net of the free clock within 120 um that arrives early
+# enough, one a net, so that no net is overloaded, with delay buffers for
+# what that net arrives too early.
 # Gates behind the AXI gate follow in the second round, once it is right.
 set step 25.0
 set groups [register_groups]
@@ -363,7 +372,8 @@ for {set round 0} {$round < 2} {incr round} {
       set wanted [expr {[dict get $input_arrivals $key] - $offset}]
       foreach tap [nearby_taps $taps [$input getBBox] slow $wanted] {
         set name [lindex $tap 5]
-        if {[dict exists $used $name] || [lindex $tap 1] < $wanted - $step} {
+        set early [expr {round(($wanted - [lindex $tap 1]) / $step)}]
+        if {[dict exists $used $name] || $early > $::tap_delays} {
           continue
         }
         dict set used $name 1
@@ -371,6 +381,10 @@ for {set round 0} {$round < 2} {incr round} {
         $input disconnect
         $input connect [lindex $tap 0]
         prune $old_net
+        if {$early > 0} {
+          insert_buffers $input $early
+          incr added $early
+        }
         incr moved
         break
       }
