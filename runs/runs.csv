@@ -11,3 +11,4 @@ tile-signoff-first,2026-12-25,725d984 (tile RTL),ptt_tile,whole sign-off,+5.0,0,
 top-place-real,2026-12-25,03bcc5b,ptt_top,detailed placement,0.0,0,,,,,60531,routed tile views at slow and fast; setup repaired; ideal clock
 tile-signoff-record,2026-12-25,cf5dc6b (tile RTL 725d984),ptt_tile,whole sign-off --record,+5.0,0,+5.6,0,0,5780,44031,SIGNOFF OPEN: 25 passed; only electrical port_buffers (scan_out) open and pending; figures written to runs/signoff.csv
 top-cts-bringup,2026-12-25,24d3b00 RTL (stand-in views),ptt_top,clock tree,-607.0,-2939,-72.4,,,,,registers clocked 935-992 ps after the root; tile registers within 20 ps of them; SRAMs within 85 ps
+tile-signoff-eco,2026-12-25,8792f56 (tile RTL 725d984),ptt_tile,ECO and whole sign-off --record,+4.7,0,+5.4,0,0,5780,44032,SIGNOFF PASS: 26 passed; scan_out port buffer added by ECO on the routed database
