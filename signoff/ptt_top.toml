@@ -7,10 +7,11 @@ patience = 4
 
 [vars]
 tile_views = "build/ptt_tile"
+top_odb    = "build/ptt_top/final.odb"
 
 [files]
 synth = "build/ptt_top/synth.v"
-odb   = "build/ptt_top/final.odb"
+odb   = "$top_odb"
 gds   = "build/ptt_top/final.gds"
 
 # Modes
@@ -64,3 +65,30 @@ scheme = "reset"
 from   = ["rst_n", "axi_aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, released through the reset synchronizers"
+
+# AXI fields that the register map leaves unused (interface datasheet,
+# Registers)
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits [1:0] are ignored: only aligned 32-bit accesses are meant"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]"]
+reason = "the protection type is ignored; every access is answered alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable field lies above bit 19 (the highest is the table entry's z_window, [19:16])"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[21]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register has a field above bit 19, and the identifier 0x50545401 has these bits at 0, so they always read 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the only responses are OKAY (00) and SLVERR (10)"
