@@ -17,6 +17,10 @@ SIGNOFF_TILE_LIBS ?= $(CURDIR)/build/ptt_tile
 
 FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 
+# signoff names its extracted parasitics by the Liberty corner.
+SPEF_slow := SS
+SPEF_fast := FF
+
 .PHONY: signoff-scripts flat-timing check-targets
 
 signoff-scripts: flat-timing check-targets
@@ -34,9 +38,9 @@ flat-timing-%:
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	FLOW_HOME=$(FLOW_HOME) OUT=$(SIGNOFF_REPORTS) \
 	TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
-	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(SPEF_$(word 2,$(subst -, ,$*))).spef \
 	TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
-	TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
+	TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(SPEF_$(word 2,$(subst -, ,$*))).spef \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
 # -----------------------------------------------------------------------------

@@ -12,3 +12,7 @@ top-place-real,2026-12-25,03bcc5b,ptt_top,detailed placement,0.0,0,,,,,60531,rou
 tile-signoff-record,2026-12-25,cf5dc6b (tile RTL 725d984),ptt_tile,whole sign-off --record,+5.0,0,+5.6,0,0,5780,44031,SIGNOFF OPEN: 25 passed; only electrical port_buffers (scan_out) open and pending; figures written to runs/signoff.csv
 top-cts-bringup,2026-12-25,24d3b00 RTL (stand-in views),ptt_top,clock tree,-607.0,-2939,-72.4,,,,,registers clocked 935-992 ps after the root; tile registers within 20 ps of them; SRAMs within 85 ps
 tile-signoff-eco,2026-12-25,8792f56 (tile RTL 725d984),ptt_tile,ECO and whole sign-off --record,+4.7,0,+5.4,0,0,5780,44032,SIGNOFF PASS: 26 passed; scan_out port buffer added by ECO on the routed database
+top-cts-real-a,2026-12-25,f7c8e16 + CTS_BUF_DISTANCE 100 (RTL 03bcc5b),ptt_top,clock tree,-7.4,-120.0,-219.2,,,,,registers 828-1030 ps (SS); west-edge leaf hung from a tap 428 um away; 12798 hold buffers; not routed
+top-cts-real-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,clock tree,-0.2,-0.2,-76.6,,,,,late leaves moved to early taps with delay buffers; registers 829-889 ps (SS); 12816 hold buffers
+top-grt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,global route,,,,0,,,,scan_en buffer tree (703 buffers) before routing; 15% adjustment; 6.4 min; 1542431 um; scan shift of all 24 chains passes on this netlist
+top-drt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,detailed route (first pass of several; unfinished at landing),,,,0,43254,,,first pass 2 h 15 min on 8 threads; 24.7 GB; markers on M2 to M7

@@ -16,40 +16,43 @@ banks, the merge and concentration network and an AXI4-Lite register file.
 The first picture is the routed sector tile of run tile-signoff-first
 (tile RTL of 725d984), the second the outline of the top placed on the
 routed tile's views, run top-place-real (commit 03bcc5b). Both are drawn
-by `scripts/layout_picture.tcl`.
+by `scripts/layout_picture.tcl`. The tile's ECO (run tile-signoff-eco)
+added one buffer next to `scan_out`, too small to show at this scale.
 
 ## Targets and measured results
 
-The design is not signed off. The table gives each target of the
-requirements against what has been measured, with the run that measured
-it. Runs are listed in `runs/runs.csv` and recorded in `runs/`. The tile
-figures come from the whole sign-off runs of the routed tile (tile RTL
-unchanged since 725d984); the second, with `--record` at cf5dc6b, ends
-SIGNOFF OPEN with 25 checks passed and only the `scan_out` port buffer
-open, and its figures stand in `runs/signoff.csv`.
+The tile is signed off; the design as a whole is not. The table gives
+each target of the requirements against what has been measured, with the
+run that measured it. Runs are listed in `runs/runs.csv` and recorded in
+`runs/`. The tile figures come from the whole sign-off run of the routed
+tile after its ECO (tile RTL unchanged since 725d984), run tile-signoff-eco
+at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
+`runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| tile setup, SS, 5% OCV, 27 ps uncertainty | 891 ps, slack >= 0 | +5.0 ps routed and extracted (func), +5.47 ns (shift) | tile-signoff-first |
-| tile hold, FF, 8 ps uncertainty | slack >= 0 | +5.6 ps (func and shift) | tile-signoff-first |
-| top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views; -17.9 ps on stand-in views at the tile's budgets | top-place-real, top-place-03bcc5b |
-| top clock tree, routing, sign-off | . | not done | . |
+| tile setup, SS, 5% OCV, 27 ps uncertainty | 891 ps, slack >= 0 | +4.7 ps routed and extracted (func), +5.47 ns (shift) | tile-signoff-eco |
+| tile hold, FF, 8 ps uncertainty | slack >= 0 | +5.4 ps (func and shift) | tile-signoff-eco |
+| top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views | top-place-real, 03bcc5b |
+| top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
+| top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
+| top routing, GDS, sign-off | . | global route without overflow (1,542,431 um, 6.4 min); detailed routing left 43,254 markers after its first pass (2 h 15 min on 8 threads) and had not ended at this landing; no GDS or sign-off run of the top yet | top-route-first, 8792f56 |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
 | tile result port to output port | at most 5 cycles | 5 cycles by register count | RTL, cf57c66 (not visible at the ports) |
 | tile utilization | 58% | 57.8% placed, 62.7% final | `make check-targets` |
-| tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-first |
+| tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-eco |
 | top outline | about 2:1 | 768.096 x 379.890 um (2.02), channels 10.26 um | `make check-top-floorplan`, top-place-real |
-| SLVT share | at most 28% of cells | tile 17.4%, top 8.9% (placed) | `make check-targets` |
-| tile IR drop | 1% | 0.19% (VDD), 0.16% (VSS) | tile-signoff-first |
-| tile DRC, LVS | no error beyond a stock block's | 0 deck violations; metal traced to the pins | tile-signoff-first |
-| tile clock | . | latency 258 ps, skew 62 ps, port register skew 35.6 ps (limit 44.6), slew 32 ps | tile-signoff-first |
-| tile power | . | 9.89 mW on the workload at TT | tile-signoff-first |
-| tile cells | plan 26,000, ceiling 52,000 x 1.5 | 39,370 synthesized (36,919 logic) at 12 rows | tile-signoff-first |
+| SLVT share | at most 28% of cells | tile 17.4% (final), top 7.8% (global route), 16.4% over all levels | `scripts/check_targets.py`, top-route-first |
+| tile IR drop | 1% | 0.19% (VDD) | tile-signoff-eco |
+| tile DRC, LVS | no error beyond a stock block's | 0 deck violations, 0 router markers; LVS passes | tile-signoff-eco |
+| tile clock | . | latency 258 ps, skew 62 ps, port register skew 35.6 ps (limit 44.6), slew 32 ps | tile-signoff-eco |
+| tile power | . | 9.89 mW on the workload at TT | tile-signoff-eco |
+| tile cells | plan 26,000, ceiling 52,000 x 1.5 | 39,370 synthesized (36,919 logic) at 12 rows | tile-signoff-eco |
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | not measured (needs the top's tree) | . |
+| skew across the hierarchy | at most 100 ps | not measured by the flat script (needs the routed top's parasitics); the tree stage's estimate puts the top's registers within 60 ps (829 to 889 ps, SS) and the tiles' registers -11.7 to +6.9 ps from the top's free registers, with the SRAM clocks ahead by plan | top-cts-real, 8792f56 |
 
 ## RTL freeze
 
@@ -72,39 +75,47 @@ Closed:
   bench, ten runs that pass on the RTL, with coverage and mutants above
   their bars at both levels and in CI;
 * the full RTL of tile and top at full size, 16 tiles of 12 rows and 16
-  banks;
-* the tile through routing, GDS, views at three corners and a whole
-  sign-off run (24 checks passed);
-* the top's floorplan, power grid, placement with setup repair, and eight
-  scan chains stitched through its own flops, placed at 891 ps within the
-  period;
+  banks, frozen;
+* the tile through routing, the scan_out port buffer ECO, GDS, views at
+  three corners (one corner a session) and a whole sign-off run that
+  ends SIGNOFF PASS (run tile-signoff-eco);
+* the top's floorplan, power grid, placement with setup repair, eight
+  scan chains stitched through its own flops, and its clock tree with the
+  tiles balanced against their insertion delay and the SRAM clocks planned
+  ahead of their drivers (run top-cts-real);
 * the scan shift simulation through every chain at both levels
-  (`scripts/scan_shift/run.sh`), and the project's own scripts for flat
-  timing, skew, utilization, SLVT share, channels and clock-pin slew
-  (`make signoff-scripts`).
+  (`scripts/scan_shift/run.sh`, on the placed netlists), and the
+  project's own scripts for flat timing, skew, utilization, SLVT share,
+  channels and clock-pin slew (`make signoff-scripts`);
+* `make signoff`, the rebuild of every level from a clean checkout to GDS
+  with the sign-off run of each level and the project's scripts
+  (`flow/release.mk`). It has not been run end to end in one go; each of
+  its stages has been run on its own.
 
 Open:
 
-* The top's clock tree, routing, GDS and sign-off are not done, so flat
-  timing and the skew across the hierarchy have not run on final data.
-  The tree stage (`make cts-top`, `flow/top/cts_*.tcl`) takes the SRAM
-  clock pins off the macro tree and leads the tile clock pins by the
-  tile's insertion, but on its first bring-up the top's registers were
-  clocked 935 to 992 ps after the root and setup missed by 607 ps (run
-  top-cts-bringup). `make route-top gds-top` have not been run.
-* `make signoff`, the rebuild of every level to GDS with sign-off and the
-  project's scripts, is written (`flow/release.mk`) but not yet included
-  in the Makefile or run.
-* The tile's sign-off is open on `scan_out`, driven without a port buffer
-  (`signoff/pending`). The ECO stage `make eco-tile` added the buffer, but
-  left the net from the buffer to the port open (lvs and parasitics
-  failed on that database, run record tile-signoff-first). The script has
-  been corrected to start the incremental route before the edit; that
-  version has not been run.
+* The top's detailed routing, GDS and whole sign-off run: detailed
+  routing of the top took 2 h 15 min for its first pass on 8 threads and
+  left 43,254 markers on M2 to M7 (run top-route-first); it was still
+  running at this landing. Flat timing across the hierarchy
+  (`make flat-timing`), the skew across the hierarchy, the top's crossing,
+  power, drop, DRC and LVS checks and the clock-pin slew at the top
+  therefore have no figures yet. The checks that need no routing ran on
+  the tree database: structure, bench, coverage, mutants, gatesim, equiv,
+  rtl and crossings pass (`signoff run --only`, 3886aa4).
+* The top's hold after the tree: 12,816 hold buffers, and -77 ps left at
+  placement parasitics. The tree builder puts the clock gates on the
+  macro tree and the free registers on a tree of their own, which share
+  only the trunk from the port; with 5% derates on about 450 ps of
+  unshared path at the fast corner, a gated and a free register lose
+  about 45 ps of hold to pessimism. The next tree should hang the gates
+  on the register tree (run top-cts-real).
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
-* The total is about 680,000 placed cells against the requirements'
-  434,000, because the tile has 39,370 cells against the plan's 26,000.
+* The total is 787,067 standard cells (16 tiles of 44,032 and the top's
+  82,555 at global route) against the requirements' 434,000, because the
+  tile has 39,370 synthesized cells against the plan's 26,000 and the
+  top's tree stage added 12,816 hold buffers.
 * One surviving mutant at the top: the reset value of a bank's write
   enable register, which only raises the SRAM's write enable while its
   chip enable is low. The tool's idle-pin rule was not applied because the
@@ -116,8 +127,11 @@ Open:
   mutants that it catches would then survive without a failing run.
 * Chains 16 to 23 mix flops of `clk` and of the gated `axi_clk` with no
   lockup latch; they rely on the clock tree's balance and hold repair.
-* The crossing check of the top has not run (it needs the final
-  database). The tile's passes.
+* The top's scan_en buffer tree is built before global routing
+  (`flow/top/global_route_pre.tcl`), since the flow's constraints hold
+  scan_en at 0 and no earlier repair buffered it. The scan shift
+  simulation passes on the global-route netlist (24 chains), not yet on
+  a detailed-routed one.
 
 ## Documents
 
@@ -151,6 +165,8 @@ floorplan check, and `signoff run --early` on both levels. Other targets:
 |---|---|
 | `make tile` | tile to GDS, ECO and views at three corners, `build/ptt_tile/` |
 | `make place-top` | top synthesis and placement on the tile views, `build/ptt_top/` |
+| `make cts-top route-top gds-top` | the top's clock tree, routing, and final database and GDS with the tile's GDS merged |
+| `make signoff` | clean rebuild of both levels to GDS, `signoff run` on each, then `make signoff-scripts`; fails if either run ends SIGNOFF FAIL or ERROR (SIGNOFF OPEN exits 0) |
 | `make check-tile-floorplan check-top-floorplan` | floorplan and scan targets of each level |
 | `make signoff-scripts` | flat timing, skew and the targets that `signoff` does not measure, on the full sign-off outputs |
 | `scripts/scan_shift/run.sh` | scan shift simulation of a netlist's chains |
