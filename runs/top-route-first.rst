@@ -95,3 +95,43 @@ the ECO database of the tile:
          slvt hierarchy         16.4% (129327 of 787067 cells, 16 tiles and the top)
    PASS  channels               10.26 to 10.26 um over 14 channels, widest between g_tile[9].u_tile and g_tile[8].u_tile, limit 12 um
    N/A   clock pin slew         no SDC in flow/sdc limits the slew on clock paths (set_max_transition -clock_path)
+
+Flat timing on the global-route netlist
+---------------------------------------
+
+``scripts/flat_timing.tcl`` (mode func, fast corner) linked the
+global-route netlist of the top with the 16 tile copies of the tile's
+signed-off netlist and parasitics. The top's parasitics are the router's
+estimate (``estimate_parasitics -global_routing -spef_file``, one set of
+layer values for every corner), so the figures are estimates, not
+sign-off:
+
+.. code-block:: text
+
+   Overall slack (ps)
+     check         worst        total    failing
+     setup          99.6          0.0          0
+     hold         -134.1    -109433.5       4098
+
+   worst setup across a boundary 344.7 ps through g_tile[1].u_tile/hold5956/A
+   worst hold across a boundary -64.0 ps through u_regs.read_drops[112]$_DFF_P_/D
+
+   group                 sinks   earliest     latest     spread
+   top registers         15675      558.1      701.6      143.5
+   SRAMs                    16      492.2      551.0       58.8
+   g_tile[0].u_tile       4615      558.6      608.8       50.2
+   g_tile[12].u_tile      4615      588.9      639.1       50.2
+   g_tile[13].u_tile      4615      547.4      597.5       50.2
+
+   skew 209.5 ps, earliest g_bank[3].u_bank.u_sram/clk (492.2), latest u_broadcast.bc_data[202]$_DFF_P_/CLK (701.6)
+
+   FAIL  hold       worst -134.1 ps, 4098 failing endpoints
+   FAIL  boundary   worst setup 344.7 ps, worst hold -64.0 ps, 15 negative of 64 tile, direction and check figures
+   FAIL  skew       209.5 ps over 89531 sinks, limit 100.0 ps
+
+With the router's wire estimate the top's registers spread over 143 ps at
+the fast corner, against 68 ps at the tree stage's placement estimate, so
+the tree's balance does not hold once the clock wires are given their
+layers. The skew of 209.5 ps counts the SRAM clocks, which lead by plan;
+without them it is 154 ps (547.4 to 701.6 ps). Both are over the 100 ps
+of the requirements.

@@ -52,7 +52,7 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | not measured by the flat script (needs the routed top's parasitics); the tree stage's estimate puts the top's registers within 60 ps (829 to 889 ps, SS) and the tiles' registers -11.7 to +6.9 ps from the top's free registers, with the SRAM clocks ahead by plan | top-cts-real, 8792f56 |
+| skew across the hierarchy | at most 100 ps | miss: 209.5 ps at FF over every register and SRAM clock pin, 154 ps without the SRAMs (which lead by plan), by `scripts/flat_timing.tcl` on the top's global-route netlist with the router's parasitic estimate and the signed-off tile; top registers alone spread 143.5 ps | top-route-first, 8792f56 |
 
 ## RTL freeze
 
@@ -97,19 +97,26 @@ Open:
 * The top's detailed routing, GDS and whole sign-off run: detailed
   routing of the top took 2 h 15 min for its first pass on 8 threads and
   left 43,254 markers on M2 to M7 (run top-route-first); it was still
-  running at this landing. Flat timing across the hierarchy
-  (`make flat-timing`), the skew across the hierarchy, the top's crossing,
-  power, drop, DRC and LVS checks and the clock-pin slew at the top
-  therefore have no figures yet. The checks that need no routing ran on
-  the tree database: structure, bench, coverage, mutants, gatesim, equiv,
-  rtl and crossings pass (`signoff run --only`, 3886aa4).
-* The top's hold after the tree: 12,816 hold buffers, and -77 ps left at
-  placement parasitics. The tree builder puts the clock gates on the
-  macro tree and the free registers on a tree of their own, which share
-  only the trunk from the port; with 5% derates on about 450 ps of
-  unshared path at the fast corner, a gated and a free register lose
-  about 45 ps of hold to pessimism. The next tree should hang the gates
-  on the register tree (run top-cts-real).
+  running at this landing. The top's power, drop, DRC, LVS and extracted
+  timing checks and the clock-pin slew at the top therefore have no
+  figures yet, and flat timing with the skew across the hierarchy has run
+  only on the global-route netlist with the router's parasitic estimate.
+  The checks that need no routing ran on the tree database: structure,
+  bench, coverage, mutants, gatesim, equiv, rtl and crossings pass
+  (`signoff run --only`, 3886aa4).
+* The top's clock balance and hold: the tree stage's placement estimate
+  gave a register spread of 60 ps (SS) and -77 ps of hold left after
+  12,816 hold buffers, but flat timing on the global-route netlist with
+  the router's wire estimate gives a spread of 143.5 ps at FF among the
+  top's registers, a skew of 209.5 ps across the hierarchy, and -134 ps
+  of hold at 4,098 endpoints (run top-route-first). The tree builder
+  puts the clock gates on the macro tree and the free registers on a
+  tree of their own, which share only the trunk from the port. On one
+  path read in full (a free register into a gated one at FF), the common
+  path ends 114 ps after the root and the pessimism credit is 14.9 ps,
+  so each side carries about 400 ps of unshared path under the 5%
+  derates. The next tree should hang the gates on the register tree
+  (run top-cts-real); this has not been tried.
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
