@@ -135,3 +135,24 @@ the tree's balance does not hold once the clock wires are given their
 layers. The skew of 209.5 ps counts the SRAM clocks, which lead by plan;
 without them it is 154 ps (547.4 to 701.6 ps). Both are over the 100 ps
 of the requirements.
+
+Where the spread comes from: the top's registers, grouped by the buffer
+that drives their clock pin, on the same netlist and parasitics (fast
+corner, late arrival, 20 ps bins):
+
+.. code-block:: text
+
+   bin 400 2      bin 420 9      bin 440 5      bin 480 1      bin 500 6
+   bin 520 7      bin 540 34     bin 560 4627   bin 580 6619   bin 600 3195
+   bin 620 982    bin 640 135    bin 680 84     bin 700 1
+
+   latest leaves (mean arrival, registers, leaf, place in um)
+     685.7   11 clkbuf_leaf_562_clk_regs             310,225
+     691.9    7 clkbuf_leaf_566_clk_regs             361,222
+     697.7    4 clkbuf_leaf_569_clk_regs             343,203
+
+99% of the registers lie within 80 ps (560 to 640 ps). The spread of
+143.5 ps comes from ten leaves in the middle of the spine (about 85
+registers, 40 to 60 ps behind the rest) and 30 registers at 400 to 540
+ps, the earliest of which sit each alone behind a ``clock_delay`` buffer
+of the branch trim. Neither group was looked into further in this session.
