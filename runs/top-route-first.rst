@@ -156,3 +156,29 @@ corner, late arrival, 20 ps bins):
 registers, 40 to 60 ps behind the rest) and 30 registers at 400 to 540
 ps, the earliest of which sit each alone behind a ``clock_delay`` buffer
 of the branch trim. Neither group was looked into further in this session.
+
+The same at the slow corner (tile parasitics SS, the top's the same
+estimate):
+
+.. code-block:: text
+
+   check         worst        total    failing
+   setup        -107.0      -5693.1        265
+   hold         -123.9     -53698.7       1979
+
+   worst setup across a boundary -107.0 ps through g_tile[4].u_tile/hold5846/A
+   worst hold across a boundary -36.1 ps through u_regs.read_drops[104]$_DFF_P_/D
+
+   group                 sinks   earliest     latest     spread
+   top registers         15675      875.3     1020.2      144.9
+   SRAMs                    16      758.0      855.4       97.4
+   g_tile[0].u_tile       4615      860.8      927.5       66.7
+
+   FAIL  setup      worst -107.0 ps, 265 failing endpoints
+   FAIL  hold       worst -123.9 ps, 1979 failing endpoints
+   FAIL  boundary   worst setup -107.0 ps, worst hold -36.1 ps, 16 negative of 64 tile, direction and check figures
+   FAIL  skew       262.2 ps over 89531 sinks, limit 100.0 ps
+
+The worst setup paths enter the upper tiles 0 to 6 (-47 to -107 ps) and
+run through the hold buffers that the tree stage put on the top's side of
+their inputs.

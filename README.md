@@ -52,7 +52,8 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | miss: 209.5 ps at FF over every register and SRAM clock pin, 154 ps without the SRAMs (which lead by plan), by `scripts/flat_timing.tcl` on the top's global-route netlist with the router's parasitic estimate and the signed-off tile; top registers alone spread 143.5 ps | top-route-first, 8792f56 |
+| skew across the hierarchy | at most 100 ps | miss: 209.5 ps at FF and 262.2 ps at SS over every register and SRAM clock pin, 154 ps at FF without the SRAMs (which lead by plan), by `scripts/flat_timing.tcl` on the top's global-route netlist with the router's parasitic estimate and the signed-off tile; top registers alone spread 143.5 ps (FF) and 144.9 ps (SS) | top-route-first, 8792f56 |
+| flat timing across the hierarchy | slack >= 0 | estimate on the same data: setup +99.6 ps (FF), -107.0 ps at 265 endpoints (SS), worst into the upper tiles; hold -134.1 ps at 4,098 endpoints (FF), -123.9 ps at 1,979 (SS) | top-route-first, 8792f56 |
 
 ## RTL freeze
 
