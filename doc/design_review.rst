@@ -60,6 +60,21 @@ named by their plusargs, as in ``design.json``.
    S5    serious   a core reset stops ``axi_clk``, so AXI        ``axi_clk`` runs through a core reset; ready   bench ``test=regs``, ``test=reset_both``,
                    outputs stay at their power-up values and     outputs low, accepted accesses answered        four-state run
                    an accepted write is never answered           SLVERR; AXI outputs masked from the reset
+   S6    serious   the top's ``scan_en`` reaches 16,304 pins     buffer tree built before global routing        run top-route-first
+                   straight from its port: the flow's            (``flow/top/global_route_pre.tcl``), with the  (FLW-0972); scan shift on
+                   constraints hold it at 0, so no repair        case analysis lifted for one repair            the global-route netlist
+                   buffered it
+   S7    serious   the top's clock tree hangs the west-edge      the branch trim moves a late leaf to an        run top-cts-real
+                   track input registers from a tap 428 um       earlier tap within reach, with delay
+                   away, 214 ps late; every track bit misses     buffers for the difference
+                   hold
+   S8    serious   the reset ports' wire bound counted from the  the resets' input delay counts from the clock  run top-cts-real (setup met
+                   mean register arrival, which the tree puts    edge at the port                               after the tree); the top's
+                   at 850 ps: the bound of one cycle missed by                                                  slack check has not run
+                   803 ps
+   S9    serious   skew across the hierarchy 209.5 ps (FF) and   none yet: the gates' branches share only the   ``scripts/flat_timing.tcl``
+                   hold -134 ps on the top's global-route        trunk with the free registers; the next tree   on the global-route netlist,
+                   netlist with the router's estimate            should hang them on the register tree          run top-route-first (open)
    ====  ========  ============================================  =============================================  ==============================
 
 2. Open points
