@@ -57,12 +57,12 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 
 ## RTL freeze
 
-The RTL is frozen as of this landing, with these outlines:
+The RTL is frozen at its state of commit 6aa82d6 (declared at f7c8e16; no RTL file has changed since), with these outlines:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
 | `ptt_tile` | 69.228 x 137.970 | 68.148 x 136.350 |
-| `ptt_top` | 768.096 x 379.890 | set by `flow/top/floorplan.py` from the tile and SRAM sizes |
+| `ptt_top` | 768.096 x 379.890 | 766.368 x 377.730 (0.864 to 767.232, 1.080 to 378.810), set by `flow/top/floorplan.py` from the tile and SRAM sizes |
 
 Later RTL changes need a reason from a report, a review or a failing test.
 
