@@ -75,6 +75,15 @@ named by their plusargs, as in ``design.json``.
    S9    serious   skew across the hierarchy 209.5 ps (FF) and   none yet: the gates' branches share only the   ``scripts/flat_timing.tcl``
                    hold -134 ps on the top's global-route        trunk with the free registers; the next tree   on the global-route netlist,
                    netlist with the router's estimate            should hang them on the register tree          run top-route-first (open)
+   S10   serious   the top's detailed routing takes about two    none yet: small gated nets to be driven by     run top-route-second (open)
+                   hours a pass and left 43,254 markers after    their gate, and smaller clock buffers at the
+                   its first: the west end zone packs 208        leaves, in the next tree
+                   BUFx12 and 96 clock gates of the curvature
+                   table into 200 um2, since every gated net
+                   gets a three-buffer tree of its own
+   S11   serious   the worst flat hold misses (-134 ps, FF) are  none yet: the same tree as S9; chains          ``scripts/flat_timing.tcl``,
+                   scan inputs whose chain neighbour hangs on    stitched by location cross gated and free      run top-route-second (open)
+                   another branch of the tree                    branches
    ====  ========  ============================================  =============================================  ==============================
 
 2. Open points

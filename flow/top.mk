@@ -77,9 +77,24 @@ cts-top: place-top
 	$(TOP_ORFS) cts
 	cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb
 
+# Detailed routing runs in a script of its own on a pinned thread count, and
+# stops after the router's pass number TOP_DRT_END_ITER (counted from 0, so
+# 1 runs two passes). Its first pass on the top took about two hours and
+# left 43,254 markers (runs/top-route-second.rst); a whole search did not
+# fit a session, so the first full pass ends after two passes, and the
+# markers left stand in the sign-off record.
+TOP_DRT_THREADS  ?= 12
+TOP_DRT_END_ITER ?= 1
+
 route-top: cts-top
-	$(TOP_ORFS) route
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_WORK)/global_routed.odb
+	mkdir -p $(TOP_WORK)/drt
+	cd $(TOP_WORK)/drt && DRT_IN=$(TOP_RESULTS)/5_1_grt.odb DRT_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  DRT_END_ITER=$(TOP_DRT_END_ITER) DRT_REPORT=$(TOP_WORK)/drt/route_drc.rpt \
+	  openroad -threads $(TOP_DRT_THREADS) -no_init -exit $(CURDIR)/flow/top/detail_route.tcl \
+	  > $(TOP_WORK)/drt/route.log 2>&1
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_WORK)/routed.odb
 
 # -----------------------------------------------------------------------------
@@ -89,7 +104,7 @@ route-top: cts-top
 # The tile's GDS lies next to its views and is merged into the top's.
 gds-top: route-top
 	test -f $(TILE_VIEWS)/final.gds || { echo "missing tile GDS $(TILE_VIEWS)/final.gds"; exit 1; }
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
