@@ -102,9 +102,16 @@ route-top: cts-top
 # -----------------------------------------------------------------------------
 
 # The tile's GDS lies next to its views and is merged into the top's.
+# flow/top/finish.tcl writes the final database, DEF and netlist in place of
+# the stock final report, whose whole-die extraction and drop analysis
+# sign-off does again. On the tile's database it wrote the same DEF and
+# netlist as the stock report (diff, run top-route-second).
 gds-top: route-top
 	test -f $(TILE_VIEWS)/final.gds || { echo "missing tile GDS $(TILE_VIEWS)/final.gds"; exit 1; }
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	RESULTS_DIR=$(TOP_RESULTS) FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TILE_VIEWS) \
+	  openroad -threads 4 -no_init -exit flow/top/finish.tcl > $(TOP_WORK)/finish.log 2>&1
+	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_WORK)/final.v
