@@ -12,12 +12,17 @@ banks, the merge and concentration network and an AXI4-Lite register file.
 
 ![The routed sector tile, 69.2 x 138.0 um, pins on the bottom edge](doc/images/ptt_tile_routed.png)
 ![The top after placement, 768.1 x 379.9 um: sixteen tiles, the lower row mirrored, sixteen SRAMs in the spine](doc/images/ptt_top_placed.png)
+![Placement density of the routed top in 10 um bins: tiles and SRAMs count as full; the crowded bins are in the west end zone and the spine](doc/images/ptt_top_density.png)
 
 The first picture is the routed sector tile of run tile-signoff-first
 (tile RTL of 725d984), the second the outline of the top placed on the
 routed tile's views, run top-place-real (commit 03bcc5b). Both are drawn
 by `scripts/layout_picture.tcl`. The tile's ECO (run tile-signoff-eco)
 added one buffer next to `scan_out`, too small to show at this scale.
+The third is the placement density of the routed top of run
+top-route-second (flow of commit 34bf816, RTL of 6aa82d6), drawn by
+`scripts/density_picture.tcl`; 84% of the router's remaining markers lie
+in the crowded west end zone at its left.
 
 ## Targets and measured results
 
@@ -27,7 +32,10 @@ run that measured it. Runs are listed in `runs/runs.csv` and recorded in
 `runs/`. The tile figures come from the whole sign-off run of the routed
 tile after its ECO (tile RTL unchanged since 725d984), run tile-signoff-eco
 at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
-`runs/signoff.csv`.
+`runs/signoff.csv`. The top's figures come from its first routed
+database, run top-route-second (flow of commit 34bf816, RTL of 6aa82d6):
+sign-off's layout and timing checks (`signoff run --only`, no whole run
+yet), and the project's flat timing on sign-off's extracted parasitics.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -36,14 +44,16 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 | top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views | top-place-real, 03bcc5b |
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
-| top routing, GDS, sign-off | . | global route without overflow (1,542,431 um, 6.4 min); detailed routing left 43,254 markers after its first pass (2 h 15 min on 8 threads) and had not ended at this landing; no GDS or sign-off run of the top yet | top-route-first, 8792f56 |
+| top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
+| top sign-off, layout and timing checks (drc, power and ir not run) | . | setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); shift: `rst_n` to `res_valid[*]` -1.35 ns (40 outputs, SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
+| top function and logic checks | . | design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass on the global-route database, whose netlist equals the final one line for line once its tap cells are left out (`diff`) | `signoff run --only`, top-route-second, 34bf816 |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
 | tile result port to output port | at most 5 cycles | 5 cycles by register count | RTL, cf57c66 (not visible at the ports) |
 | tile utilization | 58% | 57.8% placed, 62.7% final | `make check-targets` |
 | tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-eco |
 | top outline | about 2:1 | 768.096 x 379.890 um (2.02), channels 10.26 um | `make check-top-floorplan`, top-place-real |
-| SLVT share | at most 28% of cells | tile 17.4% (final), top 7.8% (global route), 16.4% over all levels | `scripts/check_targets.py`, top-route-first |
+| SLVT share | at most 28% of cells | tile 17.4% (final), top 7.8% (final), 16.4% over all levels | `make check-targets`, top-route-second |
 | tile IR drop | 1% | 0.19% (VDD) | tile-signoff-eco |
 | tile DRC, LVS | no error beyond a stock block's | 0 deck violations, 0 router markers; LVS passes | tile-signoff-eco |
 | tile clock | . | latency 258 ps, skew 62 ps, port register skew 35.6 ps (limit 44.6), slew 32 ps | tile-signoff-eco |
@@ -52,8 +62,8 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | miss: 209.5 ps at FF and 262.2 ps at SS over every register and SRAM clock pin, 154 ps at FF without the SRAMs (which lead by plan), by `scripts/flat_timing.tcl` on the top's global-route netlist with the router's parasitic estimate and the signed-off tile; top registers alone spread 143.5 ps (FF) and 144.9 ps (SS) | top-route-first, 8792f56 |
-| flat timing across the hierarchy | slack >= 0 | estimate on the same data: setup +99.6 ps (FF), -107.0 ps at 265 endpoints (SS), worst into the upper tiles; hold -134.1 ps at 4,098 endpoints (FF), -123.9 ps at 1,979 (SS) | top-route-first, 8792f56 |
+| skew across the hierarchy | at most 100 ps | miss: 165.9 ps at FF and 212.1 ps at SS over every register and SRAM clock pin; top registers alone spread 117.8 ps (FF) and 121.0 ps (SS); by `scripts/flat_timing.tcl` on the routed top with sign-off's extracted parasitics and the signed-off tile (209.5 ps on the global-route estimate, run top-route-first) | top-route-second, 34bf816 |
+| flat timing across the hierarchy | slack >= 0 | on the same data: setup +79.3 ps, hold -98.1 ps at 3,794 endpoints (FF); worst across a tile boundary: setup +356.9 ps, hold -31.3 ps (FF); slow corner: setup -73.4 ps at 199 endpoints, worst across a tile boundary -55.9 ps (into tile 1 through a hold buffer on the top's side), hold -86.5 ps at 1,927 endpoints; shift mode: setup -1350.8 ps (SS) at the 40 paths from `rst_n` to `res_valid` | top-route-second, 34bf816 |
 
 ## RTL freeze
 
@@ -84,8 +94,11 @@ Closed:
   scan chains stitched through its own flops, and its clock tree with the
   tiles balanced against their insertion delay and the SRAM clocks planned
   ahead of their drivers (run top-cts-real);
+* a first routed database and GDS of the top, with the tile's GDS merged
+  (run top-route-second), not yet clean (see Open);
 * the scan shift simulation through every chain at both levels
-  (`scripts/scan_shift/run.sh`, on the placed netlists), and the
+  (`scripts/scan_shift/run.sh`, on the placed netlists, and at the top
+  on its final netlist), and the
   project's own scripts for flat timing, skew, utilization, SLVT share,
   channels and clock-pin slew (`make signoff-scripts`);
 * `make signoff`, the rebuild of every level from a clean checkout to GDS
@@ -95,16 +108,29 @@ Closed:
 
 Open:
 
-* The top's detailed routing, GDS and whole sign-off run: detailed
-  routing of the top took 2 h 15 min for its first pass on 8 threads and
-  left 43,254 markers on M2 to M7 (run top-route-first); it was still
-  running at this landing. The top's power, drop, DRC, LVS and extracted
-  timing checks and the clock-pin slew at the top therefore have no
-  figures yet, and flat timing with the skew across the hierarchy has run
-  only on the global-route netlist with the router's parasitic estimate.
-  The checks that need no routing ran on the tree database: structure,
-  bench, coverage, mutants, gatesim, equiv, rtl and crossings pass
-  (`signoff run --only`, 3886aa4).
+* The top's routing is not clean and its whole sign-off run has not
+  been made. Two passes of the router took 4 h 23 min on 12 threads and
+  left 14,460 markers, 84% of them in the west end zone (x < 60 um),
+  where each of the curvature table's clock gates drives its eight
+  registers through a three-buffer tree of BUFx12 (1,928 such buffers
+  under the top's 542 gates); LVS finds 278 shorts there
+  (runs/top-route-second.rst, review finding S10). The layout and timing
+  checks ran on the routed top (`signoff run --only`, run
+  top-route-second): placement, grid, macros, corners, parasitics, sdc and constrained pass; slack, electrical, clocks and lvs fail, each with its figures in `signoff/pending`; routing, exceptions and levels had not ended when the project landed. The checks drc, power
+  and ir were not run: the deck runs in windows, the tile's 36 windows
+  took 27 minutes in its run with `-j 6`, and the top has 30 times the
+  tile's area; power and drop were left for a routed and clean top. The
+  function and logic checks ran on the global-route database (same
+  netlist), and pass.
+* Timing of the routed top (sign-off's extraction, tile views): setup
+  -68.6 ps at 172 endpoints (func, SS, long top paths such as the
+  concentrators into the east output stage), hold -98.1 ps at 3,769
+  endpoints (func, FF), 190 pins over the 320 ps slew limit (SS, on
+  repair buffers), and in shift mode a combinational path from `rst_n`
+  to the `res_valid` outputs (a NAND2, a chain of wire buffers, an OA21
+  and a NOR2), which the shift constraints give no time: its bound of
+  4 ns equals the outputs' budget of 4 ns (-1.35 ns at 40 outputs, SS).
+  Where the path opens in the RTL has not been read yet.
 * The top's clock balance and hold: the tree stage's placement estimate
   gave a register spread of 60 ps (SS) and -77 ps of hold left after
   12,816 hold buffers, but flat timing on the global-route netlist with
@@ -116,8 +142,15 @@ Open:
   path read in full (a free register into a gated one at FF), the common
   path ends 114 ps after the root and the pessimism credit is 14.9 ps,
   so each side carries about 400 ps of unshared path under the 5%
-  derates. The next tree should hang the gates on the register tree
-  (run top-cts-real); this has not been tried.
+  derates. The tree builder's source classes every clock load that is not
+  a register's clock pin (a gate's input too) with the macros. A trial of
+  the tree alone with gates and registers on one net
+  (`-no_insertion_delay`) brought the gated and free registers closer but
+  unbalanced the tile pins (runs/top-route-second.rst); no such tree has
+  been routed. On the routed top with extracted parasitics the top's
+  registers spread over 117.8 ps (FF), and the worst hold misses are scan
+  inputs whose chain neighbour hangs on another branch (review finding
+  S11).
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
@@ -138,8 +171,8 @@ Open:
 * The top's scan_en buffer tree is built before global routing
   (`flow/top/global_route_pre.tcl`), since the flow's constraints hold
   scan_en at 0 and no earlier repair buffered it. The scan shift
-  simulation passes on the global-route netlist (24 chains), not yet on
-  a detailed-routed one.
+  simulation passes on the top's final netlist with the tile's (24
+  chains, 9,294 cycles, run top-route-second).
 
 ## Documents
 
