@@ -80,7 +80,7 @@ cts-top: place-top
 # Detailed routing runs in a script of its own on a pinned thread count, and
 # stops after the router's pass number TOP_DRT_END_ITER (counted from 0, so
 # 1 runs two passes). Its first pass on the top took about two hours and
-# left 43,254 markers (runs/top-route-second.rst); a whole search did not
+# left 43,254 markers (run top-route-second); a whole search did not
 # fit a session, so the first full pass ends after two passes, and the
 # markers left stand in the sign-off record.
 TOP_DRT_THREADS  ?= 12

@@ -17,4 +17,4 @@ top-cts-real-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,clock tree,-0.2,-0.2,-76
 top-grt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,global route,,,,0,,,,scan_en buffer tree (703 buffers) before routing; 15% adjustment; 6.4 min; 1542431 um; scan shift of all 24 chains passes on this netlist
 top-drt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,detailed route (first pass of several; unfinished at landing),,,,0,43254,,,first pass 2 h 15 min on 8 threads; 24.7 GB; markers on M2 to M7
 top-drt-c,2026-12-25,34bf816 (RTL 6aa82d6),ptt_top,detailed route (two passes) and GDS,,,,0,14460,,,router on 12 threads 4 h 23 min; 84% of markers in the west end zone; finish.tcl and GDS merge 2 min
-top-signoff-layout,2026-12-25,34bf816 (RTL 6aa82d6),ptt_top,sign-off layout and timing checks (drc power ir not run),-68.6,-3656,-98.1,0,14460,,,setup func SS 172 endpoints; hold func FF 3769 endpoints; 190 slew pins; LVS 278 shorts; flat skew 165.9 ps FF 212.1 ps SS
+top-signoff-layout,2026-12-25,34bf816 (RTL 6aa82d6),ptt_top,sign-off layout and timing checks (drc power ir not run),-68.6,-3656,-98.1,0,14460,,,setup func SS 172 endpoints; hold func FF 3769 endpoints; 190 slew pins; LVS 278 shorts; flat skew 165.9 ps FF 212.1 ps SS; SIGNOFF FAIL: 9 passed, failed routing lvs slack clocks electrical

@@ -177,9 +177,20 @@ database and GDS (flow of commit 34bf816):
    PASS  constrained  19 of 19 items passed, 2444 s
    PASS  sdc          20 of 20 items passed, 2445 s
 
-The checks routing, exceptions and levels had not ended when the project
-landed (the routing check works through the die window by window, and
-splits the windows with markers), so the run has no report yet.
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2443 s
+   FAIL  routing      4 of 39 items passed, 3446 s
+           fail rules/Lef58EolKeepOut/M2: 1788 in .../routing/violations.txt: _00329_ and _02346_ at 191.862 201.528 um, ...
+           fail rules/Lef58CutSpacingTable/V3: 411 in .../routing/violations.txt: VDD and _12318_ at 40.311 282.153 um, ...
+           fail rules/Cut_Short/V2: 107 in .../routing/violations.txt: _01499_ and _40393_ at 48.321 281.799 um, ...
+           and 23 more in report.json
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL ptt_top (not signed off): 9 passed; failed: routing, lvs, slack, clocks, electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, power, ir, drc, rebuilt, goals, faults, record
+
+The routing check's counts by rule equal the router's own (1,788
+end-of-line keep-outs on M2, 411 cut-spacing markers on V3 and so on).
+The run took 57 minutes on 12 jobs, most of it in the routing check.
 
 The function and logic groups ran on the global-route database
 (``-D top_odb=build/ptt_top/global_routed.odb --out

@@ -45,7 +45,7 @@ yet), and the project's flat timing on sign-off's extracted parasitics.
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
-| top sign-off, layout and timing checks (drc, power and ir not run) | . | setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); shift: `rst_n` to `res_valid[*]` -1.35 ns (40 outputs, SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
+| top sign-off, layout and timing checks (drc, power and ir not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); shift: `rst_n` to `res_valid[*]` -1.35 ns (40 outputs, SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
 | top function and logic checks | . | design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass on the global-route database, whose netlist equals the final one line for line once its tap cells are left out (`diff`) | `signoff run --only`, top-route-second, 34bf816 |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
@@ -114,9 +114,9 @@ Open:
   where each of the curvature table's clock gates drives its eight
   registers through a three-buffer tree of BUFx12 (1,928 such buffers
   under the top's 542 gates); LVS finds 278 shorts there
-  (runs/top-route-second.rst, review finding S10). The layout and timing
+  (run top-route-second, review finding S10). The layout and timing
   checks ran on the routed top (`signoff run --only`, run
-  top-route-second): placement, grid, macros, corners, parasitics, sdc and constrained pass; slack, electrical, clocks and lvs fail, each with its figures in `signoff/pending`; routing, exceptions and levels had not ended when the project landed. The checks drc, power
+  top-route-second): placement, grid, macros, corners, parasitics, sdc, constrained, exceptions and levels pass; routing (the router's markers), lvs, slack, electrical and clocks fail, each with its figures in `signoff/pending`; the run ends SIGNOFF FAIL (9 passed, 5 failed). The checks drc, power
   and ir were not run: the deck runs in windows, the tile's 36 windows
   took 27 minutes in its run with `-j 6`, and the top has 30 times the
   tile's area; power and drop were left for a routed and clean top. The
@@ -146,7 +146,7 @@ Open:
   a register's clock pin (a gate's input too) with the macros. A trial of
   the tree alone with gates and registers on one net
   (`-no_insertion_delay`) brought the gated and free registers closer but
-  unbalanced the tile pins (runs/top-route-second.rst); no such tree has
+  unbalanced the tile pins (run top-route-second); no such tree has
   been routed. On the routed top with extracted parasitics the top's
   registers spread over 117.8 ps (FF), and the worst hold misses are scan
   inputs whose chain neighbour hangs on another branch (review finding
