@@ -84,6 +84,14 @@ named by their plusargs, as in ``design.json``.
    S11   serious   the worst flat hold misses (-134 ps, FF) are  none yet: the same tree as S9; chains          ``scripts/flat_timing.tcl``,
                    scan inputs whose chain neighbour hangs on    stitched by location cross gated and free      run top-route-second (open)
                    another branch of the tree                    branches
+   S12   serious   in shift mode the path from rst_n to          the path from a reset to a quiet output keeps  run top-slack-sdc (output
+                   res_valid and res_end, through the east       the whole shift period (10 ns), as in func it  setup in shift passes)
+                   reset stage's mask, got the reset bound of 4  keeps the whole core period
+                   ns less the outputs' 4 ns outside, nothing:
+                   -1.35 ns at 40 outputs
+   S13   serious   static drop on the routed top 2.076% (VDD)    none yet: the grid over and around the tiles   run top-power-ir (open)
+                   and 2.001% (VSS) against the top's 2%, worst  is to be made denser
+                   at the tiles' supply nodes
    ====  ========  ============================================  =============================================  ==============================
 
 2. Open points

@@ -76,3 +76,10 @@ set reset_inputs [get_ports {rst_n axi_aresetn}]
 set_input_delay -clock clk 0 $reset_inputs
 set_max_delay 4000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# rst_n also reaches res_valid and res_end without a register, through the
+# mask of the east reset stage, which drops them as soon as rst_n falls. The
+# bound above would leave that path nothing once the outputs' 4000 ps outside
+# are taken off, so the path from a reset to a quiet output keeps the whole
+# shift period, as in func it keeps the whole core period: 6000 ps inside.
+set_max_delay $period -ignore_clock_latency -from $reset_inputs -to $quiet_outputs

@@ -45,7 +45,10 @@ yet), and the project's flat timing on sign-off's extracted parasitics.
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
-| top sign-off, layout and timing checks (drc, power and ir not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); shift: `rst_n` to `res_valid[*]` -1.35 ns (40 outputs, SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
+| top sign-off, layout and timing checks (drc not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
+| top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
+| top power | . | 288.49 mW on the workload at TT, each tile counted at its own 9.888 mW | `signoff run --only power,ir`, top-power-ir, on the routed top of top-route-second |
+| top IR drop | 2% in the top (3% a rail, 1% in the tile) | miss: 2.076% (VDD), 2.001% (VSS), worst at the tiles' supply nodes (pending) | top-power-ir |
 | top function and logic checks | . | design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass on the global-route database, whose netlist equals the final one line for line once its tap cells are left out (`diff`) | `signoff run --only`, top-route-second, 34bf816 |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
@@ -63,7 +66,7 @@ yet), and the project's flat timing on sign-off's extracted parasitics.
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
 | skew across the hierarchy | at most 100 ps | miss: 165.9 ps at FF and 212.1 ps at SS over every register and SRAM clock pin; top registers alone spread 117.8 ps (FF) and 121.0 ps (SS); by `scripts/flat_timing.tcl` on the routed top with sign-off's extracted parasitics and the signed-off tile (209.5 ps on the global-route estimate, run top-route-first) | top-route-second, 34bf816 |
-| flat timing across the hierarchy | slack >= 0 | on the same data: setup +79.3 ps, hold -98.1 ps at 3,794 endpoints (FF); worst across a tile boundary: setup +356.9 ps, hold -31.3 ps (FF); slow corner: setup -73.4 ps at 199 endpoints, worst across a tile boundary -55.9 ps (into tile 1 through a hold buffer on the top's side), hold -86.5 ps at 1,927 endpoints; shift mode: setup -1350.8 ps (SS) at the 40 paths from `rst_n` to `res_valid` | top-route-second, 34bf816 |
+| flat timing across the hierarchy | slack >= 0 | on the same data: setup +79.3 ps, hold -98.1 ps at 3,794 endpoints (FF); worst across a tile boundary: setup +356.9 ps, hold -31.3 ps (FF); slow corner: setup -73.4 ps at 199 endpoints, worst across a tile boundary -55.9 ps (into tile 1 through a hold buffer on the top's side), hold -86.5 ps at 1,927 endpoints; shift mode with the corrected shift constraints: setup +2803.6 ps (SS) and +3310.7 ps (FF), hold -86.5 ps at 1,909 endpoints (SS) and -98.1 ps at 3,805 (FF) | top-route-second, 34bf816; shift from top-slack-sdc |
 
 ## RTL freeze
 
@@ -116,21 +119,28 @@ Open:
   under the top's 542 gates); LVS finds 278 shorts there
   (run top-route-second, review finding S10). The layout and timing
   checks ran on the routed top (`signoff run --only`, run
-  top-route-second): placement, grid, macros, corners, parasitics, sdc, constrained, exceptions and levels pass; routing (the router's markers), lvs, slack, electrical and clocks fail, each with its figures in `signoff/pending`; the run ends SIGNOFF FAIL (9 passed, 5 failed). The checks drc, power
-  and ir were not run: the deck runs in windows, the tile's 36 windows
-  took 27 minutes in its run with `-j 6`, and the top has 30 times the
-  tile's area; power and drop were left for a routed and clean top. The
-  function and logic checks ran on the global-route database (same
-  netlist), and pass.
+  top-route-second): placement, grid, macros, corners, parasitics, sdc, constrained, exceptions and levels pass; routing (the router's markers), lvs, slack, electrical and clocks fail, each with its figures in `signoff/pending`; the run ends SIGNOFF FAIL (9 passed, 5 failed). The check drc was not
+  run: the deck runs in windows, the tile's 36 windows took 27 minutes in
+  its run with `-j 6`, and the top has 30 times the tile's area. Power
+  and drop ran on the same routed top (`signoff run --only power,ir`, run
+  top-power-ir): power passes (288.49 mW at TT); the static drop misses
+  the top's 2% (2.076% on VDD, 2.001% on VSS), worst at the tiles' supply
+  nodes, with the worst standard cells at 11.7 mV (review finding S13,
+  `signoff/pending`); the grid has not been changed yet. The function and
+  logic checks ran on the global-route database (same netlist), and
+  pass.
 * Timing of the routed top (sign-off's extraction, tile views): setup
   -68.6 ps at 172 endpoints (func, SS, long top paths such as the
   concentrators into the east output stage), hold -98.1 ps at 3,769
   endpoints (func, FF), 190 pins over the 320 ps slew limit (SS, on
-  repair buffers), and in shift mode a combinational path from `rst_n`
-  to the `res_valid` outputs (a NAND2, a chain of wire buffers, an OA21
-  and a NOR2), which the shift constraints give no time: its bound of
-  4 ns equals the outputs' budget of 4 ns (-1.35 ns at 40 outputs, SS).
-  Where the path opens in the RTL has not been read yet.
+  repair buffers). The path from `rst_n` to the `res_valid` and `res_end`
+  outputs opens in `ptt_result_out`, whose valid and end ports are masked
+  by the east reset stage so that they fall as soon as `rst_n` does; the
+  shift constraints gave it the reset bound of 4 ns less the outputs'
+  4 ns outside. The path from a reset to a quiet output now keeps the
+  whole shift period (`flow/sdc/ptt_top_shift.sdc`), and output setup in
+  shift passes on the same routed top (run top-slack-sdc, review finding
+  S12).
 * The top's clock balance and hold: the tree stage's placement estimate
   gave a register spread of 60 ps (SS) and -77 ps of hold left after
   12,816 hold buffers, but flat timing on the global-route netlist with
