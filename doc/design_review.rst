@@ -72,18 +72,22 @@ named by their plusargs, as in ``design.json``.
                    mean register arrival, which the tree puts    edge at the port                               after the tree); the top's
                    at 850 ps: the bound of one cycle missed by                                                  slack check has not run
                    803 ps
-   S9    serious   skew across the hierarchy 209.5 ps (FF) and   none yet: the gates' branches share only the   ``scripts/flat_timing.tcl``
-                   hold -134 ps on the top's global-route        trunk with the free registers; the next tree   on the global-route netlist,
-                   netlist with the router's estimate            should hang them on the register tree          run top-route-first (open)
-   S10   serious   the top's detailed routing takes about two    none yet: small gated nets to be driven by     run top-route-second (open)
-                   hours a pass and left 43,254 markers after    their gate, and smaller clock buffers at the
-                   its first: the west end zone packs 208        leaves, in the next tree
-                   BUFx12 and 96 clock gates of the curvature
+   S9    serious   skew across the hierarchy 209.5 ps (FF) and   the gates of at most 16 registers now hang on  run top-cts-gates (tree stage
+                   hold -134 ps on the top's global-route        the register tree's leaf nets and drive their  and global route; not yet
+                   netlist with the router's estimate            registers without a tree of their own          routed: open)
+                                                                 (flow/top/cts_pre.tcl, cts_repair.tcl); gates
+                                                                 of larger nets stay on the macro tree
+   S10   serious   the top's detailed routing takes about two    small gated nets get no tree: 2,696 BUFx12 in  run top-cts-gates (not yet
+                   hours a pass and left 43,254 markers after    all (was 4,055), 270 in the west end zone      routed: open)
+                   its first: the west end zone packs 208        (was 637); the zone's cell area is unchanged,
+                   BUFx12 and 96 clock gates of the curvature    since the ICGx8DC gates are larger
                    table into 200 um2, since every gated net
                    gets a three-buffer tree of its own
-   S11   serious   the worst flat hold misses (-134 ps, FF) are  none yet: the same tree as S9; chains          ``scripts/flat_timing.tcl``,
-                   scan inputs whose chain neighbour hangs on    stitched by location cross gated and free      run top-route-second (open)
-                   another branch of the tree                    branches
+   S11   serious   the worst flat hold misses (-134 ps, FF) are  hold repair may use the HB delay cells; the    run top-cts-gates (tree stage;
+                   scan inputs whose chain neighbour hangs on    14 scan hops between clk and axi_clk, which    not yet routed: open)
+                   another branch of the tree                    the flow's repair does not see, get three HB4
+                                                                 cells each; register inputs fed from ports
+                                                                 get HB4 cells as their setup slack allows
    S12   serious   in shift mode the path from rst_n to          the path from a reset to a quiet output keeps  run top-slack-sdc (output
                    res_valid and res_end, through the east       the whole shift period (10 ns), as in func it  setup in shift passes)
                    reset stage's mask, got the reset bound of 4  keeps the whole core period

@@ -18,3 +18,10 @@ top-grt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,global route,,,,0,,,,scan_en 
 top-drt-b,2026-12-25,8792f56 (RTL 03bcc5b),ptt_top,detailed route (first pass of several; unfinished at landing),,,,0,43254,,,first pass 2 h 15 min on 8 threads; 24.7 GB; markers on M2 to M7
 top-drt-c,2026-12-25,34bf816 (RTL 6aa82d6),ptt_top,detailed route (two passes) and GDS,,,,0,14460,,,router on 12 threads 4 h 23 min; 84% of markers in the west end zone; finish.tcl and GDS merge 2 min
 top-signoff-layout,2026-12-25,34bf816 (RTL 6aa82d6),ptt_top,sign-off layout and timing checks (drc power ir not run),-68.6,-3656,-98.1,0,14460,,,setup func SS 172 endpoints; hold func FF 3769 endpoints; 190 slew pins; LVS 278 shorts; flat skew 165.9 ps FF 212.1 ps SS; SIGNOFF FAIL: 9 passed, failed routing lvs slack clocks electrical
+top-slack-sdc,2026-12-26,0f58915 on the routed top of 34bf816 (RTL 6aa82d6),ptt_top,sign-off slack check with the shift reset bound corrected,-68.6,-3656,-98.1,0,14460,,,output setup in shift passes; 34 of 42 slack items pass (31 before)
+top-power-ir,2026-12-26,routed top of 34bf816 (RTL 6aa82d6),ptt_top,sign-off power and ir,,,,,,,,power 288.49 mW at TT passes; static drop 2.076% VDD and 2.001% VSS against 2% fails
+top-cts-gates-b,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d6),ptt_top,clock tree and repair,-67.4,-16670,-69.3,,,,,small gated nets without a tree and their gates moved to their registers; HB cells freed for hold; enables -290 ps before repair; axi_clk domain 170 ps late
+top-cts-gates-d,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d6),ptt_top,clock tree and repair,-3.3,-33,-53.9,,,,,small gates stay by their enables and hang on register leaf nets; hold TNS -17.7 ns; registers 837 to 979 ps SS
+top-cts-gates-e,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d6),ptt_top,clock tree and repair,-2.5,-3.4,-61.8,,,,111514,up to four moved branches a clock net; hold TNS -17.7 ns; 9416 HB cells; 2696 BUFx12 (4055 before); registers 817 to 946 ps SS
+top-cts-gates-f,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d6),ptt_top,clock tree and repair,-12.6,-325,-61.8,,,,,e with three HB4 cells on each of the 14 scan hops between clk and axi_clk
+top-grt-gates,2026-12-26,tree of top-cts-gates-f (RTL 6aa82d6),ptt_top,global route (not routed in detail),-109.2,-5673,-82.7,0,,,,flat on the router's estimate: FF setup +32.2 hold -68.4 at 1786 (old tree -134.1 at 4098); SS hold -82.7 at 592 (old -123.9 at 1979); skew 191.5 FF 265.6 SS; 1532413 um

@@ -127,6 +127,10 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/cts_repair.tcl
 # adjustment.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
 
+# After global routing: hold repair on the global routes
+# (global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_post.tcl
+
 # ASAP7 has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
 

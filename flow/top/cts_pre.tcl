@@ -25,3 +25,50 @@ if {$banks != 16} {
   utl::error FLW 952 "Expected 16 banks, found $banks."
 }
 utl::info FLW 953 "Took $banks bank clock pins off the tree."
+
+# -----------------------------------------------------------------------------
+# Small gated nets without a tree
+# -----------------------------------------------------------------------------
+
+# The tree builder gives every gated net a tree of its own. Under a gate of
+# eight registers (a curvature-table entry) that was a BUFx12 driving two
+# more, and 1,928 such buffers under 542 gates, packed with the gates in the
+# west end zone, where the router left most of its markers (run
+# top-route-second). A gate with at most small_gate_sinks registers now
+# drives them itself: it takes the strongest gate of the library, whose slew
+# at 23 fF is half that of the x4 gate, and its net is left out of the tree.
+# The gate stays where placement put it, next to the logic of its enable:
+# in a tree stage that moved each gate to the centre of its registers, the
+# enables missed setup by up to 290 ps before repair (run top-cts-gates,
+# run b). cts_repair.tcl hangs these
+# gates on the register tree once it is built (::small_gates).
+set small_gate_sinks 16
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+if {$strong_gate eq "NULL"} {
+  utl::error FLW 965 "No ICGx8DC_ASAP7_75t_R in the library."
+}
+set skipped {}
+set ::small_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 || $sinks > $small_gate_sinks} {
+    continue
+  }
+  $inst swapMaster $strong_gate
+  lappend skipped [$net getName]
+  lappend ::small_gates [$inst getName]
+}
+set_cts_config -skip_nets $skipped
+utl::info FLW 966 "[llength $skipped] gated nets of at most $small_gate_sinks registers left out of the tree."

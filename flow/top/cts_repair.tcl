@@ -219,6 +219,13 @@ set ::tap_reach {60000 120000}
 # that leaf needed.
 set ::tap_delays 6
 
+# Branches that one tap takes in a round. With one a tap, small gates of the
+# curvature table, packed next to their enable logic, found no free tap
+# within reach and stayed up to 95 ps late at the slow corner (registers at
+# 950 to 965 ps against a median of 868, run top-cts-gates, run d). A
+# moved branch adds one buffer or gate input to the tap's net.
+set ::tap_loads 4
+
 # Buffers left without a load, with the dummy loads on their nets.
 proc prune {net} {
   while {$net ne "NULL"} {
@@ -310,6 +317,88 @@ proc free_mean {groups} {
 }
 
 # -----------------------------------------------------------------------------
+# Small gates on the register tree
+# -----------------------------------------------------------------------------
+
+# The tree builder puts every clock gate's input on its macro tree, which
+# shares only the trunk with the registers (review finding S9). The small
+# gates of cts_pre.tcl drive their registers without a tree, so their
+# registers would come one gate delay after the macro tree's leaves, up to
+# 147 ps before the free registers at the slow corner in a trial, and the
+# branch trim then put up to three buffers in front of each gate. Each small
+# gate is therefore moved to the nearest leaf net of the register tree, at
+# most two gates to a leaf, and its registers come one gate delay after the
+# free registers of that leaf. Gates behind another gate (the AXI clock gate)
+# keep their place in that gate's domain. The branch trim below lines up the rest.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![is_free_clock $net]} {
+      continue
+    }
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [regexp {^(DFF|SDF)} [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      set box [[$driver getInst] getBBox]
+      lappend leaves [list $net [$box xMin] [$box yMin]]
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets]
+set per_leaf {}
+set hung 0
+set distances {}
+foreach name $::small_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 967 "Small gate $name is gone after the tree."
+  }
+  set clock_pin [$gate findITerm CLK]
+  # A gate behind another gate (the AXI gate) stays in that gate's domain.
+  if {![is_free_clock [$clock_pin getNet]]} {
+    continue
+  }
+  set box [$gate getBBox]
+  set best NULL
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set key [$net getName]
+    if {[dict exists $per_leaf $key] && [dict get $per_leaf $key] >= 2} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    continue
+  }
+  dict incr per_leaf [$best getName]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  prune $old_net
+  lappend distances [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+  incr hung
+}
+utl::info FLW 968 [format "Hung %d of %d small gates on register leaf nets, %.1f um away at most." \
+  $hung [llength $::small_gates] [tcl::mathfunc::max 0 {*}$distances]]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Branch trim
 # -----------------------------------------------------------------------------
 
@@ -322,7 +411,7 @@ proc free_mean {groups} {
 # delay gets buffers added in front of it, or removed from its own chain. A
 # gate late by a whole buffer, or a leaf buffer late by two, without such a
 # chain moves to a net of the free clock within 120 um that arrives early
-# enough, one a net, so that no net is overloaded, with delay buffers for
+# enough, at most tap_loads a net, with delay buffers for
 # what that net arrives too early.
 # Gates behind the AXI gate follow in the second round, once it is right.
 set step 25.0
@@ -373,10 +462,10 @@ for {set round 0} {$round < 2} {incr round} {
       foreach tap [nearby_taps $taps [$input getBBox] slow $wanted] {
         set name [lindex $tap 5]
         set early [expr {round(($wanted - [lindex $tap 1]) / $step)}]
-        if {[dict exists $used $name] || $early > $::tap_delays} {
+        if {([dict exists $used $name] && [dict get $used $name] >= $::tap_loads) || $early > $::tap_delays} {
           continue
         }
-        dict set used $name 1
+        dict incr used $name
         set old_net [$input getNet]
         $input disconnect
         $input connect [lindex $tap 0]
@@ -543,6 +632,114 @@ foreach entry $banks {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Scan hops between clk and axi_clk
+# -----------------------------------------------------------------------------
+
+# The flow's SDC after the tree leaves hold between clk and axi_clk out (see
+# below), so no repair sees the few scan hops between the two domains.
+# Sign-off found the worst of them 86 ps short at the slow corner
+# (u_axi_slave.rdata[3] to u_regs.cfg_read_data[6]/SI, run top-slack-sdc).
+# Each such hop gets three HB4 delay cells in front of the scan input: about
+# 200 ps at the slow corner and 100 ps at the fast one, which a scan hop's
+# setup, timed against a whole core period in func and 10 ns in shift,
+# easily affords.
+
+# The clock domain of a clock pin, seen through buffers and clock gates:
+# axi_clk behind the AXI gate, clk otherwise.
+proc clock_domain {clock_iterm axi_gate} {
+  set net [$clock_iterm getNet]
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return clk
+    }
+    set inst [$driver getInst]
+    if {$inst eq $axi_gate} {
+      return axi_clk
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[input_iterm $inst] getNet]
+    } else {
+      return clk
+    }
+  }
+  return clk
+}
+
+# The register that drives a pin through buffers and inverters, or NULL.
+proc driving_register {iterm} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return NULL
+    }
+    set iterm [input_iterm $inst]
+  }
+  return NULL
+}
+
+set axi_gate NULL
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_axi_clock* [$inst getName]]} {
+    set axi_gate $inst
+  }
+}
+if {$axi_gate eq "NULL"} {
+  utl::error FLW 981 "No AXI clock gate found."
+}
+
+set hop_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set hop_cells 3
+set hops 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set source [driving_register $scan_input]
+  if {$source eq "NULL"} {
+    continue
+  }
+  set own [clock_domain [$inst findITerm CLK] $axi_gate]
+  set other [clock_domain [$source findITerm CLK] $axi_gate]
+  if {$own eq $other} {
+    continue
+  }
+  set box [$scan_input getBBox]
+  set net [$scan_input getNet]
+  for {set index 0} {$index < $hop_cells} {incr index} {
+    set name scan_hop_[incr ::scan_hop_cells]
+    set cell [odb::dbInst_create $block $hop_cell $name]
+    $cell setSourceType TIMING
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [input_iterm $cell] connect $net
+    [$cell getFirstOutput] connect $output
+    set net $output
+  }
+  $scan_input disconnect
+  $scan_input connect $net
+  incr hops
+}
+global_connect
+utl::info FLW 982 "$hops scan hops between clk and axi_clk got $hop_cells delay cells each."
+
+# -----------------------------------------------------------------------------
 # Port budgets on the built tree
 # -----------------------------------------------------------------------------
 
@@ -564,6 +761,13 @@ set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # -----------------------------------------------------------------------------
 # Setup and hold repair
 # -----------------------------------------------------------------------------
+
+# The platform bars every *xp* cell, and with them the HB delay cells, so hold
+# repair had only buffers of about 12 ps at the fast corner: it stopped with
+# RSZ-0060 at 20,527 hold buffers on the tree of run top-cts-gates (run a)
+# and at 12,816 with -76.6 ps left before it (run
+# top-route-second). The delay cells are freed for the repair alone.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -36,6 +36,10 @@ at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
 database, run top-route-second (flow of commit 34bf816, RTL of 6aa82d6):
 sign-off's layout and timing checks (`signoff run --only`, no whole run
 yet), and the project's flat timing on sign-off's extracted parasitics.
+The top's clock tree stage has changed since (runs top-cts-gates and
+top-grt-gates, on the same placed database): its figures stand in their
+own row and come from the tree stage and the global route, since the new
+tree has not been routed.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -44,6 +48,7 @@ yet), and the project's flat timing on sign-off's extracted parasitics.
 | top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views | top-place-real, 03bcc5b |
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
+| top clock tree and hold in the flow of this commit (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
 | top sign-off, layout and timing checks (drc not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
@@ -160,7 +165,19 @@ Open:
   been routed. On the routed top with extracted parasitics the top's
   registers spread over 117.8 ps (FF), and the worst hold misses are scan
   inputs whose chain neighbour hangs on another branch (review finding
-  S11).
+  S11). The tree stage has since changed (run top-cts-gates): gated nets
+  of at most 16 registers get no tree of their own, their gate (an
+  ICGx8DC) hangs on the nearest leaf net of the register tree, the branch
+  trim may move four branches onto one clock net, hold repair may use the
+  HB delay cells, and the 14 scan hops between `clk` and `axi_clk` get
+  three HB4 cells each. On the global-route estimate this took the flat
+  hold total at the fast corner from -109.4 ns to -32.6 ns (worst -68.4
+  ps at 1,786 endpoints) with slow-corner setup unchanged (-109.2 ps), but
+  the skew across the hierarchy stays at 191.5 ps (FF) and 265.6 ps (SS)
+  (run top-grt-gates). The hold misses that the repair leaves are mostly
+  at register inputs fed from ports, which have less than 95 ps of setup
+  slack at the slow corner, so delay cells cannot mend them. The new tree
+  has not been routed, since hold and setup are not yet near enough.
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
@@ -177,7 +194,10 @@ Open:
   A later pipeline change could move it out of the read, and the two
   mutants that it catches would then survive without a failing run.
 * Chains 16 to 23 mix flops of `clk` and of the gated `axi_clk` with no
-  lockup latch; they rely on the clock tree's balance and hold repair.
+  lockup latch; the flow's hold repair leaves hold between the two clocks
+  out, so its 14 hops between them get three HB4 delay cells each at the
+  tree stage (`flow/top/cts_repair.tcl`, run top-cts-gates); the rest
+  relies on the tree's balance and hold repair.
 * The top's scan_en buffer tree is built before global routing
   (`flow/top/global_route_pre.tcl`), since the flow's constraints hold
   scan_en at 0 and no earlier repair buffered it. The scan shift
