@@ -93,9 +93,10 @@ named by their plusargs, as in ``design.json``.
                    reset stage's mask, got the reset bound of 4  keeps the whole core period
                    ns less the outputs' 4 ns outside, nothing:
                    -1.35 ns at 40 outputs
-   S13   serious   static drop on the routed top 2.076% (VDD)    none yet: the grid over and around the tiles   run top-power-ir (open)
-                   and 2.001% (VSS) against the top's 2%, worst  is to be made denser
-                   at the tiles' supply nodes
+   S13   serious   static drop on the routed top 2.076% (VDD)    M6 straps every 5.4 um and M7 every 10.8 um    run top-ir-grid (not yet
+                   and 2.001% (VSS) against the top's 2%, worst  (flow/top/pdn.tcl): 1.01% on the placed top    routed: open)
+                   at the tiles' supply nodes                    in OpenROAD's analysis, against 2.08% with
+                                                                 the old grid
    ====  ========  ============================================  =============================================  ==============================
 
 2. Open points

@@ -82,3 +82,28 @@ channel at x = 102 um, y = 238.4 um). The average is 2.3 mV. The top's
 grid (M5 every 5.4 um, M6 every 10.8 um, M7 to M9 every 21.6 um) has not
 been changed yet; the miss stands in ``signoff/pending`` (review finding
 S13).
+
+Run top-ir-grid: a denser grid, tried on the placed top
+-------------------------------------------------------
+
+OpenROAD's own drop analysis (``analyze_power_grid -net VDD -source_type
+STRAPS``) on the placed top of run top-route-second (``3_place.odb``), with
+sign-off's sheet and via resistances set on every layer, instance power
+from the slow-corner libraries at default activity, and each tile at its
+own 9.888 mW (a ``/tmp`` script, not kept). With the grid of the flow it
+gave the same worst drop as sign-off on the routed top; rebuilding the
+grid with M6 every 5.4 um and M7 every 10.8 um (``pdngen -ripup``, then
+``flow/top/pdn.tcl`` with those two pitches) halved it:
+
+.. code-block:: text
+
+   grid                                worst drop        average   power
+   M6 10.8 um, M7 21.6 um (the flow)   14.5 mV, 2.08%    2.38 mV   0.277 W
+   M6 5.4 um, M7 10.8 um               7.08 mV, 1.01%    0.86 mV   0.277 W
+
+``flow/top/pdn.tcl`` now builds the denser grid. PDN-0195 (vias removed
+between M5 and M6) appears 184 times with it, at y = 137.964 um, the top
+edge of the lower tile row; the 64 PDN-0110 warnings (no via between M5
+and M6) are the same as before. The top has not yet been taken through
+routing with it, so the miss of run top-power-ir stays in
+``signoff/pending``.

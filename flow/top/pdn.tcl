@@ -23,8 +23,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 4.0
+# M6 and M7 straps stand twice as dense as the layers above. With M6 every
+# 10.8 um and M7 every 21.6 um, the routed top dropped 2.076% on VDD
+# against the top's 2% (run top-power-ir), worst at the tiles' supply
+# nodes. The same analysis on the placed top (OpenROAD's drop analysis with
+# the M9 straps as sources and each tile at its own 9.888 mW) gave 2.08%
+# with that grid and 1.01% with M6 every 5.4 um and M7 every 10.8 um (run
+# top-ir-grid).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 6.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 6.0
 

@@ -53,7 +53,7 @@ tree has not been routed.
 | top sign-off, layout and timing checks (drc not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
 | top power | . | 288.49 mW on the workload at TT, each tile counted at its own 9.888 mW | `signoff run --only power,ir`, top-power-ir, on the routed top of top-route-second |
-| top IR drop | 2% in the top (3% a rail, 1% in the tile) | miss: 2.076% (VDD), 2.001% (VSS), worst at the tiles' supply nodes (pending) | top-power-ir |
+| top IR drop | 2% in the top (3% a rail, 1% in the tile) | miss: 2.076% (VDD), 2.001% (VSS), worst at the tiles' supply nodes (pending); the denser grid now in `flow/top/pdn.tcl` gave 1.01% against 2.08% in OpenROAD's analysis of the placed top, not yet routed | top-power-ir; top-ir-grid |
 | top function and logic checks | . | design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass on the global-route database, whose netlist equals the final one line for line once its tap cells are left out (`diff`) | `signoff run --only`, top-route-second, 34bf816 |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
@@ -131,7 +131,10 @@ Open:
   top-power-ir): power passes (288.49 mW at TT); the static drop misses
   the top's 2% (2.076% on VDD, 2.001% on VSS), worst at the tiles' supply
   nodes, with the worst standard cells at 11.7 mV (review finding S13,
-  `signoff/pending`); the grid has not been changed yet. The function and
+  `signoff/pending`). The flow's grid now has M6 straps every 5.4 um and
+  M7 every 10.8 um, which halved the drop in OpenROAD's analysis of the
+  placed top (2.08% to 1.01%, run top-ir-grid); no top has been routed
+  with it yet. The function and
   logic checks ran on the global-route database (same netlist), and
   pass.
 * Timing of the routed top (sign-off's extraction, tile views): setup
