@@ -37,9 +37,10 @@ database, run top-route-second (flow of commit 34bf816, RTL of 6aa82d6):
 sign-off's layout and timing checks (`signoff run --only`, no whole run
 yet), and the project's flat timing on sign-off's extracted parasitics.
 The top's clock tree stage has changed since (runs top-cts-gates and
-top-grt-gates, on the same placed database): its figures stand in their
-own row and come from the tree stage and the global route, since the new
-tree has not been routed.
+top-grt-gates, on the same placed database, flow of c32c461), and so has
+its grid (run top-grid-place, placed again with the flow of d47b6d5):
+their figures stand in rows of their own and come from placement, the
+tree stage and the global route, since neither has been routed.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -48,7 +49,8 @@ tree has not been routed.
 | top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views | top-place-real, 03bcc5b |
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
-| top clock tree and hold in the flow of this commit (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates |
+| top clock tree and hold, new tree on the old grid (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates, flow of c32c461 |
+| top placement and tree in the flow of this commit (new grid; not routed) | . | placed: setup +4.9 ps; tree stage: setup -75.1 ps (TNS -15.7 ns), hold -54.5 ps (TNS -14.3 ns); the `axi_clk` domain 155 ps after the median register at the slow corner, which the branch trim left; drop on the placed top 1.01% in OpenROAD's analysis | top-grid-place, d47b6d5 |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
 | top sign-off, layout and timing checks (drc not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
@@ -180,7 +182,12 @@ Open:
   (run top-grt-gates). The hold misses that the repair leaves are mostly
   at register inputs fed from ports, which have less than 95 ps of setup
   slack at the slow corner, so delay cells cannot mend them. The new tree
-  has not been routed, since hold and setup are not yet near enough.
+  has not been routed, since hold and setup are not yet near enough. On
+  the placement of the denser grid (run top-grid-place, flow of this
+  commit) the branch trim left the `axi_clk` domain 155 ps late and setup
+  after the tree stage fell to -75.1 ps (small gates' enables, a tile
+  input, bank controllers): the trim's handling of the AXI clock gate
+  depends on the placement and is to be made robust first.
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
