@@ -52,6 +52,15 @@ reach arrived early enough. The trim's handling of that gate depends on
 the placement; it is the first thing to make robust before this tree is
 routed.
 
+A second tree stage on the same placed database (work folder
+``build/ptt_top_pdn2``) let a branch more than four buffer delays late
+also take a clock net up to 400 um away. The trim then ended at -31.6 to
++158.8 ps (872 delay buffers added, 584 branches moved), so the reach is
+not what holds the AXI gate back; the run was stopped after the trim and
+the change was not kept. Why the gate keeps its lateness (its own delay
+buffers, the gates behind it, or the trim's two rounds) has not been read
+yet.
+
 Global route
 ------------
 

@@ -205,9 +205,10 @@ Open:
   mutants that it catches would then survive without a failing run.
 * Chains 16 to 23 mix flops of `clk` and of the gated `axi_clk` with no
   lockup latch; the flow's hold repair leaves hold between the two clocks
-  out, so its 14 hops between them get three HB4 delay cells each at the
-  tree stage (`flow/top/cts_repair.tcl`, run top-cts-gates); the rest
-  relies on the tree's balance and hold repair.
+  out, so their hops between them (14 on the placement of run
+  top-route-second, 20 on that of run top-grid-place) get three HB4 delay
+  cells each at the tree stage (`flow/top/cts_repair.tcl`, run
+  top-cts-gates); the rest relies on the tree's balance and hold repair.
 * The top's scan_en buffer tree is built before global routing
   (`flow/top/global_route_pre.tcl`), since the flow's constraints hold
   scan_en at 0 and no earlier repair buffered it. The scan shift
