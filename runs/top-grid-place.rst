@@ -57,9 +57,15 @@ A second tree stage on the same placed database (work folder
 also take a clock net up to 400 um away. The trim then ended at -31.6 to
 +158.8 ps (872 delay buffers added, 584 branches moved), so the reach is
 not what holds the AXI gate back; the run was stopped after the trim and
-the change was not kept. Why the gate keeps its lateness (its own delay
-buffers, the gates behind it, or the trim's two rounds) has not been read
-yet.
+the change was not kept. Why the trim leaves the gate late has not been
+found yet. Its clock, traced back on the first tree stage's database (odb
+script in ``/tmp``): the gate, at (34.1, 369.9) um in the die's north-west
+corner, hangs on ``delaynet_312_clk``, a net of five loads under the
+macro tree's leaf ``clkbuf_leaf_53_clk``, so it has no delay buffers of
+its own for the trim to remove; the tree builder's chain of ten delay
+buffers (``delaybuf_348`` to ``delaybuf_357``) lies further up, with a
+second load on one of its nets, and the nearest earlier net, ``clknet_4_5_0_clk``, is
+156 um away.
 
 Global route
 ------------
