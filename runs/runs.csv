@@ -26,4 +26,4 @@ top-cts-gates-e,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d
 top-cts-gates-f,2026-12-26,tree stage on 3_place of top-route-second (RTL 6aa82d6),ptt_top,clock tree and repair,-12.6,-325,-61.8,,,,,e with three HB4 cells on each of the 14 scan hops between clk and axi_clk
 top-grt-gates,2026-12-26,tree of top-cts-gates-f (RTL 6aa82d6),ptt_top,global route (not routed in detail),-109.2,-5673,-82.7,0,,,,flat on the router's estimate: FF setup +32.2 hold -68.4 at 1786 (old tree -134.1 at 4098); SS hold -82.7 at 592 (old -123.9 at 1979); skew 191.5 FF 265.6 SS; 1532413 um
 top-ir-grid,2026-12-26,placed top of top-route-second (RTL 6aa82d6),ptt_top,drop analysis on placement (OpenROAD),,,,,,,,worst drop 2.08% with M6 10.8 and M7 21.6 um; 1.01% with M6 5.4 and M7 10.8 um; tiles at 9.888 mW each
-top-grid-place,2026-12-26,d47b6d5 (RTL 6aa82d6),ptt_top,placement and clock tree on the denser grid (global route running at landing),-75.1,-15651,-54.5,,,,,placed +4.9; axi_clk domain 155 ps late after the branch trim; small gates' enables -45 to -55 ps; drop 1.01% on the placed top (OpenROAD)
+top-grid-place,2026-12-26,d47b6d5 (RTL 6aa82d6),ptt_top,placement clock tree and global route on the denser grid,-75.1,-15651,-54.5,0,,,,placed +4.9; axi_clk domain 155 ps late after the branch trim; small gates' enables -45 to -55 ps; drop 1.01% on the placed top (OpenROAD)

@@ -70,5 +70,24 @@ second load on one of its nets, and the nearest earlier net, ``clknet_4_5_0_clk`
 Global route
 ------------
 
-Still running when the session's records were written; its figures are
-not part of this record.
+``do-5_1_grt`` on the first tree stage's database: ten extra rounds, no
+overflow, 1,551,028 um over 80,699 nets, 23 minutes. The denser straps
+take M6's global-route resource from 4,051,103 to 3,731,216 and M7's from
+5,840,284 to 5,502,697; M6 is 14.4% used and M7 1.5%:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             3731216        536336           14.37%             0 /  0 /  0
+   M7             5502697         84356            1.53%             0 /  0 /  0
+   Total         24519559       2420535            9.87%             0 /  0 /  0
+
+The stage's report (``global_route_post.tcl``, both corners, the router's
+estimate): worst setup -1044 ps, which is the path group of the reset
+bounds (``rst_n`` through the east reset stage's mask to ``res_valid``,
+whose func bound sign-off treats as a reset crossing), hold -70.1 ps.
+Read at the slow corner alone on the stage's netlist and wire estimate
+(``5_1_grt_slow.spef``), the worst register endpoint of ``clk`` is
+``g_bank[4].u_bank_ctrl.slip_pulse`` at -167.6 ps (run top-grt-gates on
+the old grid: -109.2 ps at ``g_bank[6]``'s). No flat timing was run on
+this global route.

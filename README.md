@@ -50,7 +50,7 @@ tree stage and the global route, since neither has been routed.
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
 | top clock tree and hold, new tree on the old grid (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates, flow of c32c461 |
-| top placement and tree in the flow of this commit (new grid; not routed) | . | placed: setup +4.9 ps; tree stage: setup -75.1 ps (TNS -15.7 ns), hold -54.5 ps (TNS -14.3 ns); the `axi_clk` domain 155 ps after the median register at the slow corner, which the branch trim left; drop on the placed top 1.01% in OpenROAD's analysis | top-grid-place, d47b6d5 |
+| top placement and tree in the flow of this commit (new grid; not routed) | . | placed: setup +4.9 ps; tree stage: setup -75.1 ps (TNS -15.7 ns), hold -54.5 ps (TNS -14.3 ns); the `axi_clk` domain 155 ps after the median register at the slow corner, which the branch trim left; drop on the placed top 1.01% in OpenROAD's analysis; global route without overflow, worst `clk` register endpoint -167.6 ps on the router's estimate (SS alone) | top-grid-place, d47b6d5 |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
 | top sign-off, layout and timing checks (drc not run) | . | 9 of the 15 checks run pass, antenna is not applicable; routing fails with the router's 14,460 markers; setup -68.6 ps at 172 endpoints (func, SS); hold -98.1 ps at 3,769 endpoints (func, FF), most at scan inputs; 190 pins over the 320 ps slew limit (SS); LVS 278 shorts from the router's markers; placement, grid, macros, corners and parasitics pass | `signoff run --only`, top-route-second, 34bf816 |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
