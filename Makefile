@@ -4,6 +4,7 @@
 
 .DEFAULT_GOAL := help
 
+include flow/stage.mk
 include flow/tile.mk
 include flow/top.mk
 include flow/ci.mk
@@ -12,7 +13,8 @@ include flow/release.mk
 
 .PHONY: help
 help:
-	@echo "tile: tile synth-tile floorplan-tile gpl-tile place-tile cts-tile route-tile gds-tile views-tile check-tile-floorplan"
-	@echo "top:  synth-top floorplan-top gpl-top place-top cts-top route-top gds-top check-top-floorplan"
+	@echo "tile: tile synth-tile floorplan-tile gpl-tile place-tile cts-tile route-tile gds-tile eco-tile views-tile check-tile-floorplan"
+	@echo "top:  synth-top floorplan-top gpl-top place-top cts-top grt-top drt-top route-top gds-top check-top-floorplan"
+	@echo "stages run only when the content of their inputs changed (flow/stage.mk); make stage-drop STAGE_NAME=... runs one again"
 	@echo "own sign-off scripts: signoff-scripts flat-timing check-targets"
-	@echo "release: signoff (clean rebuild of both levels to GDS, signoff run on each, own scripts)"
+	@echo "release: signoff (both levels to GDS, stage by stage, signoff run on each, own scripts; signoff-clean empties the build first)"

@@ -259,19 +259,34 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-test, the bench with coverage and mutants at both
-levels, the four-state run, the tile flow through global placement with its
-floorplan check, and `signoff run --early` on both levels. Other targets:
+It runs the model's self-test, the self-test of the stage stamps, the bench
+with coverage and mutants at both levels, the four-state run, the tile flow
+through global placement with its floorplan check, and `signoff run --early`
+on both levels. Other targets:
 
 | Target | Result |
 |---|---|
 | `make tile` | tile to GDS, ECO and views at three corners, `build/ptt_tile/` |
 | `make place-top` | top synthesis and placement on the tile views, `build/ptt_top/` |
-| `make cts-top route-top gds-top` | the top's clock tree, routing, and final database and GDS with the tile's GDS merged |
-| `make signoff` | clean rebuild of both levels to GDS, `signoff run` on each, then `make signoff-scripts`; fails if either run ends SIGNOFF FAIL or ERROR (SIGNOFF OPEN exits 0) |
+| `make cts-top grt-top drt-top route-top gds-top` | the top's clock tree, global and detailed routing, fill, and final database and GDS with the tile's GDS merged |
+| `make signoff` | both levels to GDS stage by stage, `signoff run` on each, then `make signoff-scripts`; fails if either run ends SIGNOFF FAIL or ERROR (SIGNOFF OPEN exits 0). Started again after a stop, it goes on at the first stage whose stamp does not hold; `make signoff-clean` first rebuilds from nothing |
+| `make stage-drop STAGE_NAME=top-drt` | drops one stage's stamp, so that the stage runs again |
 | `make check-tile-floorplan check-top-floorplan` | floorplan and scan targets of each level |
 | `make signoff-scripts` | flat timing, skew and the targets that `signoff` does not measure, on the full sign-off outputs |
 | `scripts/scan_shift/run.sh` | scan shift simulation of a netlist's chains |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that a
 clean checkout starts empty.
+
+Each stage of the tile and top flows, and each level's sign-off run in
+`make signoff`, is stamped by content (`flow/stage.mk`,
+`scripts/stage.py`): a stage runs when the content of its inputs (the
+level's make file, `config.mk`, the common hooks, the constraints and the
+stage's own hooks), of the stages before it, or of its own outputs, or the
+tool versions or settings differ from its stamp in `build/stamps`. File
+dates do not count, so a checkout laid anew next to a kept build folder
+goes on where the last run stopped, and an empty build folder rebuilds
+everything. The first stage of each level empties the stock flow's folders
+of that level; later stages call the stock flow's `do-` steps, which do not
+look at file dates. `tests/test_stage.py` changes each thing that a stamp
+covers and expects the stage to run again.
