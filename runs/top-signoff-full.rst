@@ -106,8 +106,30 @@ the top. A run of the checks that give them, with ``--record`` (``--only
 design,bench,size,placement,parasitics,slack,power,exceptions``), was
 started afterwards; its slack check gave the same figures and its power
 check passed, and
-it was stopped in its exceptions check at the end of the session, so the
-top still has no row in ``runs/signoff.csv``.
+it was stopped in its exceptions check at the end of the session.
+
+The same run was made again in the next session on the same routed top
+(``signoff run signoff/ptt_top.toml --record --only
+design,bench,size,placement,parasitics,slack,power,exceptions -j 3 --out
+build/signoff/ptt_top_record2``, at commit 57ea95e, 1 h 21 min, alongside
+the router on 12 threads). Its checks gave the figures of the whole run
+(setup -68.6 ps at 172 endpoints, func SS; hold -98.1 ps at 3,769, func FF;
+power passes; exceptions passes after 4,841 s), and it wrote the top's
+twelve figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4841 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_event=51 synth_cells=60499 die_area_um2=2.9179e+05
+     core_area_um2=2.8948e+05 cell_area_um2=13206 power_mw=288.49 period_ns=0.891
+     setup_slack_ns=-0.068591 hold_slack_ns=-0.098056 exceptions=9
+     excepted_endpoints=1098 max_delays_ns=14.891
+   SIGNOFF PARTIAL ptt_top (not signed off): 6 passed; open: size, slack
+
+The row is that of the routed top of run top-route-second; a later routed
+top has to be recorded again (``--record``) for the record check to pass
+on it.
 
 Project scripts on this run's outputs
 -------------------------------------
