@@ -8,11 +8,12 @@ patience = 4
 [vars]
 tile_views = "build/ptt_tile"
 top_odb    = "build/ptt_top/final.odb"
+top_gds    = "build/ptt_top/final.gds"
 
 [files]
 synth = "build/ptt_top/synth.v"
 odb   = "$top_odb"
-gds   = "build/ptt_top/final.gds"
+gds   = "$top_gds"
 
 # Modes
 [[mode]]
