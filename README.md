@@ -52,7 +52,7 @@ detail yet.
 | top clock tree and hold, new tree on the old grid (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates, flow of c32c461 |
 | top placement and tree in the flow of this commit (new grid; not routed) | . | placed: setup +4.9 ps (top-grid-place, d47b6d5); tree stage (placement parasitics, both corners): setup -1.5 ps (TNS -2.3 ps), hold -51.2 ps after 9,559 HB cells; branch trim offsets -33.3 to +60.2 ps at the slow corner with the `axi_clk` domain no longer late (155 ps after the median before, run top-grid-place); registers 785.9 to 933.6 ps (SS); hottest west end zone bin 55.7% (74.6% under the routed top's tree, 66.5% in run top-tree-axi); global route without overflow, 1,547,259 um, hold -83.7 ps (TNS -39.4 ns) on the router's estimate at FF; drop on the placed top 1.01% (OpenROAD) | top-ladder, 34497df |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
-| top sign-off, whole run | . | SIGNOFF FAIL: 21 checks pass (among them design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained, exceptions); drc fails with 1,461 markers of 15 rules that stock blocks do not break, 80% in the west end zone; record failed for want of the top's row in `runs/signoff.csv` (a `--record` run was stopped at the session's end, so the row is still missing); size, routing, lvs, slack, electrical, clocks and ir fail as in `signoff/pending`: router's 14,460 markers, 278 shorts, setup -68.6 ps at 172 endpoints (func, SS), hold -98.1 ps at 3,769 (func, FF), 190 pins over the slew limit, port register skew 70.9 ps (limit 44.55), drop 2.076% | top-signoff-full on the routed top of top-route-second (flow 34bf816) |
+| top sign-off, whole run | . | SIGNOFF FAIL: 21 checks pass (among them design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained, exceptions); drc fails with 1,461 markers of 15 rules that stock blocks do not break, 80% in the west end zone; record failed for want of the top's row in `runs/signoff.csv`, which a later `--record` run on the same routed top has since written (12 figures, commit c3df1d5); size, routing, lvs, slack, electrical, clocks and ir fail as in `signoff/pending`: router's 14,460 markers, 278 shorts, setup -68.6 ps at 172 endpoints (func, SS), hold -98.1 ps at 3,769 (func, FF), 190 pins over the slew limit, port register skew 70.9 ps (limit 44.55), drop 2.076% | top-signoff-full on the routed top of top-route-second (flow 34bf816) |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
 | top power | . | 288.49 mW on the workload at TT, each tile counted at its own 9.888 mW | `signoff run --only power,ir`, top-power-ir, on the routed top of top-route-second |
 | top IR drop | 2% in the top (3% a rail, 1% in the tile) | miss: 2.076% (VDD), 2.001% (VSS), worst at the tiles' supply nodes (pending); the denser grid now in `flow/top/pdn.tcl` gave 1.01% against 2.08% in OpenROAD's analysis of the placed top, not yet routed | top-power-ir; top-ir-grid |
@@ -128,8 +128,9 @@ Open:
   that stock blocks do not break, 80% of them in the west end zone; size,
   routing, lvs (278 shorts), slack, electrical, clocks and ir (2.076%
   against 2%) fail as listed in `signoff/pending`; the record check failed
-  because `runs/signoff.csv` had no row for the top (still missing: a
-  `--record` run was stopped at the session's end). Since then the tree
+  because `runs/signoff.csv` had no row for the top (written since by a
+  `--record` run on the same routed top, whose slack and power checks
+  gave the same figures). Since then the tree
   stage no longer builds trees under small gates and keeps the branch
   trim's delay buffers out of the west end zone (runs top-cts-gates,
   top-tree-axi, top-ladder: the hottest west bin from 74.6% to 55.7%),
