@@ -1,0 +1,106 @@
+Top routing on the ladder tree
+==============================
+
+The global route of run top-ladder (``build/ptt_top_lad3``: placement of
+run top-grid-place, the tree stage with delay ladders and three trim
+rounds, flow of commit 34497df, RTL of 6aa82d6, 0 overflow) was routed in
+detail at the start of the session, alone on the machine but for a
+sign-off run on 3 jobs, and taken through fill, the final database and
+the GDS with the tile's GDS merged.
+
+Detailed routing
+----------------
+
+``flow/top/detail_route.tcl`` on 12 threads, ``DRT_END_ITER=1`` (two
+passes), as in ``make drt-top``:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31741.
+   [INFO DRT-0267] cpu time = 09:31:41, elapsed time = 00:53:25, memory = 19132.51 (MB), peak = 22819.38 (MB)
+   [INFO DRT-0199]   Number of violations = 5745.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    163      0    120      0     31      0      2      0
+   EOL                  0    272      0    144      0     99      0     12      0      1      0      0
+   Metal Spacing      263    134      0    458      0    139      0     14      0      4      0      2
+   Recheck             12    496      0    324      0     28      0      0      0      0      0      0
+   Short                0    354     25    260      2    170      3     14      1      4      0      0
+   eolKeepOut           0   1191      0    461      0    472      0     63      0      6      0      0
+   Total wire length = 1386208 um.
+   [INFO DRT-0267] cpu time = 23:00:18, elapsed time = 02:10:39, memory = 20562.61 (MB), peak = 24573.03 (MB)
+
+Against the routed top of run top-route-second (same RTL and placement
+flow, the tree before the gate and ladder changes of runs top-cts-gates,
+top-tree-axi and top-ladder):
+
+.. code-block:: text
+
+                                     top-route-second   this run
+   markers after pass 0              43,254             31,741
+   markers after pass 1              14,460             5,745
+   of them shorts (M2 to M7)         2,879              802
+   west end zone (x < 60 um)         12,216 (84%)       3,803 (66%)
+   bin (40, 240) um, 20 um square    4,803              772
+   router's time, two passes         4 h 23 min         2 h 10 min
+   router's peak memory              33.3 GB            24.6 GB
+   wire                              1,380,565 um       1,386,208 um
+
+(Counts by region from the router's reports, ``route_drc.rpt`` and
+``route_i1_drc.rpt``, by a short Python count in ``/tmp``, not kept.)
+
+What is left in the west end zone
+---------------------------------
+
+The markers west of x = 60 um now lie in one block, x 0 to 60 um and y
+240 to 280 um (3,100 of them; ``doc/images/ptt_top_markers.png``, drawn
+by ``scripts/marker_picture.tcl`` from the router's report). They are
+end-of-line keep-outs (1,488), shorts (560) and spacing on M2 to M4,
+between nets that the resizer and the mapper named (``net#``, ``_#_``),
+few of them clock nets (24 on the table's load enables, 13 on delay
+buffer nets). An odb count on the final database of the cells whose
+centre lies in that 60 x 40 um window:
+
+.. code-block:: text
+
+   cell area in window: 943 um2 of 2,400 (39%)
+   OAI22x1 1,882   table flops (SDFHx1) 582   OR4x1 565   AO33x2 402
+   NAND2x1 603     INVx1 294   OA211x2 256   ICGx4 120
+   placement repair buffers (place#) 911   hold buffers (HB4xp67) 199
+
+The window holds the curvature table's 64 entries and most of its four
+read multiplexers (OAI22 and OR4 trees, four input pins a cell), the
+entries' x4 clock gates and about 900 repair buffers on the entries'
+outputs and the read selects. At 39% of cell area it is less full than the
+placer's target (0.50); it is crowded in pins, which the placer's
+routability mode does not see: its six inflation rounds on this placement
+changed the cell area by less than 0.01% and ended at a weighted
+congestion of 1.0109 with 0.58% of its tiles over (``3_3_place_gp.log`` of
+run top-grid-place, whose placed database this run's is, byte for byte). Spreading the table's read logic
+is the next step for the top's routing; this run does not try it.
+
+The router cannot go on from this database in a later session
+-----------------------------------------------------------------
+
+The router was run again on the tile's database after one pass (14,529
+markers, run top-tree-axi), this time after an incremental global route
+(``global_route -start_incremental`` and ``-end_incremental``, as in the
+tile's ECO stage, 3 threads, ``/tmp``). It stopped in its first pass
+with the same error as without the global route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_match.g_row\[11\].g_pair\[1\].u_pair.delta_z\[1\]$_DFF_P_/SI does not have access point
+   Error: resume.tcl, 7 DRT-1231
+
+so a routed database with markers left cannot be routed further in a new
+session; the tile's ECO stage worked on a database without markers.
+
+Stages after the router
+-----------------------
+
+``do-5_3_fillcell do-5_route do-5_route.sdc``, ``do-6_1_fill
+do-6_1_fill.sdc do-6_final.sdc``, ``flow/top/finish.tcl`` and ``do-gds``
+(as ``make route-top gds-top``), about 4 minutes; the final database,
+netlist and GDS are ``build/ptt_top_lad3/final.{odb,v,gds}``. The sign-off
+runs on them are recorded below once they end.
