@@ -80,9 +80,10 @@ named by their plusargs, as in ``design.json``.
    S10   serious   the top's detailed routing takes about two    small gated nets get no tree (2,652 BUFx12 in  runs top-cts-gates and
                    hours a pass and left 43,254 markers after    all, was 4,055); a gate of at most eight       top-tree-axi (first pass at
                    its first: the west end zone packs 208        registers takes the x4 gate, one of nine to    40%: 12,142 markers against
-                   BUFx12 and 96 clock gates of the curvature    sixteen the ICGx8DC: the two densest west      17,835; not yet routed: open)
-                   table into 200 um2, since every gated net     bins fell from 74% to 66% and 62%
-                   gets a three-buffer tree of its own
+                   BUFx12 and 96 clock gates of the curvature    sixteen the ICGx8DC: the two densest west      17,835); top-route-third:
+                   table into 200 um2, since every gated net     bins fell from 74% to 66% and 62%              5,745 markers after two
+                   gets a three-buffer tree of its own                                                          passes (14,460 before), 66%
+                                                                                                                west of 60 um: open
    S11   serious   the worst flat hold misses (-134 ps, FF) are  hold repair may use the HB delay cells; the    run top-cts-gates (tree stage;
                    scan inputs whose chain neighbour hangs on    scan hops between clk and axi_clk, which the   not yet routed: open)
                    another branch of the tree                    flow's repair does not see, get three HB4
@@ -94,15 +95,15 @@ named by their plusargs, as in ``design.json``.
                    reset stage's mask, got the reset bound of 4  keeps the whole core period
                    ns less the outputs' 4 ns outside, nothing:
                    -1.35 ns at 40 outputs
-   S13   serious   static drop on the routed top 2.076% (VDD)    M6 straps every 5.4 um and M7 every 10.8 um    run top-ir-grid (not yet
-                   and 2.001% (VSS) against the top's 2%, worst  (flow/top/pdn.tcl): 1.01% on the placed top    routed: open)
-                   at the tiles' supply nodes                    in OpenROAD's analysis, against 2.08% with
-                                                                 the old grid
+   S13   serious   static drop on the routed top 2.076% (VDD)    M6 straps every 5.4 um and M7 every 10.8 um    run top-ir-grid; sign-off ir
+                   and 2.001% (VSS) against the top's 2%, worst  (flow/top/pdn.tcl): 1.01% on the placed top    passes on the routed top of
+                   at the tiles' supply nodes                    in OpenROAD's analysis, against 2.08% with     run top-route-third (1.47%
+                                                                 the old grid                                   VDD, 1.17% VSS)
    S14   serious   the tree builder's latency balancer finds no  axi_clk is deleted for the tree build alone    run top-tree-axi (tree stage
-                   clk path to the axi_clk registers, since the  (flow/top/cts_pre.tcl) and read again with     and global route; not yet
-                   SDC defines axi_clk at the AXI clock gate's   the SDC before repair: branch trim offsets     routed)
-                   output, and delays the gate by ten buffers:   -31.2 to +59.5 ps, setup after the tree stage
-                   the axi_clk domain arrived 155 ps after the   -1.1 ps (was -75.1 ps)
+                   clk path to the axi_clk registers, since the  (flow/top/cts_pre.tcl) and read again with     and global route); sign-off
+                   SDC defines axi_clk at the AXI clock gate's   the SDC before repair: branch trim offsets     clocks on the routed top of
+                   output, and delays the gate by ten buffers:   -31.2 to +59.5 ps, setup after the tree stage  run top-route-third: port
+                   the axi_clk domain arrived 155 ps after the   -1.1 ps (was -75.1 ps)                         registers pass
                    median register
    ====  ========  ============================================  =============================================  ==============================
 

@@ -102,5 +102,67 @@ Stages after the router
 ``do-5_3_fillcell do-5_route do-5_route.sdc``, ``do-6_1_fill
 do-6_1_fill.sdc do-6_final.sdc``, ``flow/top/finish.tcl`` and ``do-gds``
 (as ``make route-top gds-top``), about 4 minutes; the final database,
-netlist and GDS are ``build/ptt_top_lad3/final.{odb,v,gds}``. The sign-off
-runs on them are recorded below once they end.
+netlist and GDS are ``build/ptt_top_lad3/final.{odb,v,gds}``.
+
+Trials on this run's databases for the next top run
+---------------------------------------------------
+
+*Repair on the global routes.* The stage's own report on the global
+routes of this run gave setup -1,025.2 ps (TNS -37.6 ns) and hold -105.2
+ps. The worst was ``rst_n`` to ``res_valid[1]`` through a chain of 30
+repair buffers; among the registers, ``slip_pulse`` of banks 4 and 6
+(-187.8 ps) and ``out_data`` of merge node 2 (-91.8 ps) (``/tmp`` timing
+script on ``5_1_grt.odb`` with the router's wire estimate). The stock
+stage's repair, which the flow skips (``SKIP_INCREMENTAL_REPAIR``), was
+tried in a hook of its own on this run's tree (``build/ptt_top_grtfix``):
+``repair_design``, then ``repair_timing -setup -setup_margin 10`` (no hold
+repair, which the flow found too slow on the global routes), each followed
+by ``detailed_placement`` and an incremental global route:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 100 slew violations.
+   [INFO RSZ-0038] Inserted 76 buffers in 92 nets.
+   [INFO RSZ-0094] Found 449 endpoints with setup violations.
+   [INFO RSZ-0059] Removed 49 buffers.
+   [INFO RSZ-0040] Inserted 87 buffers.
+   [INFO RSZ-0051] Resized 606 instances: 283 up, 0 up match, 0 down, 323 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -223.13
+   worst slack min -105.28
+   tns max -7865.29
+   stage time 42 min 37 s (23 min without the repair)
+
+After it, the register paths of clk miss by 16.8 ps at one endpoint
+(``u_cluster_ingress.sector_event[31]``), and what is left is in the
+path-delay group: ``axi_aresetn`` to ``axi_rdata[30]``, -220.8 ps, a
+combinational path from the AXI reset through the read data mask to the
+port, timed against the reset bound of 891 ps less the AXI outputs' 890 ps
+outside, with the reference pin's clock latency left out by
+``-ignore_clock_latency``. Sign-off's timing of the routed top of this run
+does not list such a path among the five worst of its path-delay group
+(all met, worst +291.8 ps, ``rst_n`` to the east reset synchronizer); why
+the two differ has not been found yet, and the repair on the global routes
+spends its effort on these paths (the stage's worst, ``rst_n`` to
+``res_valid[1]`` across the die, has 30 repair buffers).
+
+*Spreading the table's logic.* Three global placements of this run's
+floorplan were tried in ``build/ptt_top_spread`` with the routing capacity
+of the west end zone lowered for the placer's routability rounds (M2 and
+M3 by 60%, M4 by 40%, ``set_global_routing_region_adjustment`` in a copy
+of the placement hook). With the placer's default congestion estimate
+(RUDY), the adjustment changes nothing the placer sees: its inflation stays
+near 40 to 55 um2 a round. With ``-routability_use_grt`` the first round
+inflated 1,348 um2 (+11.5%), but both runs (inflation coefficient 5 and
+the default) stopped in the placer's timing-driven repair with a floating
+point exception:
+
+.. code-block:: text
+
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+    3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+so that path is closed with this OpenROAD build.
+
