@@ -127,18 +127,19 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/cts_repair.tcl
 # adjustment.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
 
-# After global routing: hold repair on the global routes
-# (global_route_post.tcl).
+# After global routing: slew and setup repair on the global routes, and the
+# timing reports (global_route_post.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_post.tcl
 
 # ASAP7 has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
 
-# The repair round after global routing re-routes every net it touches. On
-# the top built on the stand-in views its incremental route alone took 32
-# minutes, and its setup repair had not ended after another half hour. Timing
-# is repaired after the tree, on placement parasitics, and left at that for
-# the first full pass.
+# The stock repair round after global routing re-routes every net it touches
+# and repairs hold as well. On the top built on the stand-in views its
+# incremental route alone took 32 minutes, and its setup repair had not ended
+# after another half hour. It stays off; global_route_post.tcl repairs slew
+# and setup alone, which took 20 minutes on the real top (run
+# top-route-third).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 export ADDITIONAL_GDS       = $(TILE_VIEWS)/final.gds

@@ -10,10 +10,38 @@
 # top-cts-gates): on the tree of that run it found 3,382 endpoints, and
 # after 14 minutes and 720 passes it had taken the total from -41.8 ns to
 # -26.4 ns with the worst endpoint unchanged (-71.8 ps), slowing from about
-# 80 passes a minute to 5, so it is not part of the flow. The hook reports setup and hold on the global routes, which the
-# stock stage leaves out with SKIP_INCREMENTAL_REPAIR.
+# 80 passes a minute to 5, so hold is not repaired here.
+#
+# Slew and setup are. The routed top of run top-route-third, which had no
+# repair after the tree, missed setup by 227.5 ps at 158 endpoints (func,
+# SS) and the slew limit at 237 pins; on its global routes the register
+# paths of clk missed by up to 187.8 ps (slip_pulse of banks 4 and 6, out_data
+# of merge node 2). The stock stage's repair, run on that tree in this hook
+# (trial of run top-route-third), took them to -16.8 ps at one endpoint and
+# the total from -37.6 ns to -7.9 ns in 20 minutes: 76 buffers for slew,
+# then 87 buffers, 49 removed, 606 cells resized. Each repair is followed
+# by legalization and an incremental global route, as in the stock stage.
+estimate_parasitics -global_routing
+utl::info FLW 973 "Timing on the global routes before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
+utl::info FLW 974 "Timing on the global routes after repair:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
