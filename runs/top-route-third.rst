@@ -164,5 +164,84 @@ point exception:
     3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
 
-so that path is closed with this OpenROAD build.
+so that path is closed with this OpenROAD build. A fourth placement with
+the flow's own hooks and a target density of 0.40 instead of 0.50 (RUDY,
+no adjustment) spread the west end zone; an odb count of the cells whose
+centre lies in the window (``/tmp`` script):
 
+.. code-block:: text
+
+                                  density 0.50         density 0.40
+                                  (run top-grid-place)  (trial)
+   window cell area, placed       886.5 um2 (36.9%)    759.1 um2 (31.6%)
+   pins in the window             38,972               32,942
+   densest 10 um bin, x < 71 um   49.3%                40.8%
+   setup after placement repair   +4.87 ps             +0.88 ps
+
+It is not in the flow: a sixth fewer pins in the window may not be enough
+to clear it, and no global route of it has been read.
+
+
+Sign-off of the layout and timing groups
+----------------------------------------
+
+Two runs on the final database and GDS of this run, at commit f24445f
+(``-D top_odb=build/ptt_top_lad3/final.odb -D
+top_gds=build/ptt_top_lad3/final.gds``): ``--only
+placement,macros,grid,parasitics,slack,electrical,clocks,lvs,routing,ir,power
+-j 6`` (1 h 37 min) and ``--only drc -j 8``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 133 s
+   PASS  grid         7 of 7 items passed, 645 s
+   PASS  macros       11 of 11 items passed, 696 s
+   OPEN  electrical   7 of 13 items passed, 766 s
+   PASS  parasitics   3 of 3 items passed, 773 s
+   OPEN  slack        35 of 42 items passed, 776 s
+   OPEN  lvs          6 of 7 items passed, 1546 s
+   PASS  power        3 of 3 items passed, 1738 s
+   FAIL  ir           2 of 3 items passed, 2961 s
+           fail pending/*: nothing fails under the pending row ptt_top:ir: remove the row
+   OPEN  clocks       11 of 13 items passed, 3220 s
+   OPEN  routing      4 of 36 items passed, 5820 s
+   figures: die_area_um2=2.9179e+05 core_area_um2=2.8948e+05 cell_area_um2=13045
+     wire_length_um=1.3862e+06 power_mw=287.99 period_ns=0.891
+     setup_slack_ns=-0.2275 hold_slack_ns=-0.08752
+
+.. code-block:: text
+
+                                  top-route-second            this run
+   setup, func SS                 -68.6 ps at 172 endpoints   -227.5 ps at 158
+   hold, func FF                  -98.1 ps at 3,769           -71.9 ps at 1,617
+   slew over 320 ps, SS           190 pins                    237 pins
+   lvs shorts                     278                         272 (one joins VDD and VSS)
+   rule violations (routing)      (whole run)                 4,845
+   port register skew, SS         70.9 ps (limit 44.55)       passes
+   clock pin slew over 60 ps, TT  17 pins                     124 pins
+   static drop                    2.076% / 2.001%             1.47% (VDD) / 1.17% (VSS)
+   power, workload, TT            288.49 mW                   287.99 mW
+
+The drop now passes on the denser grid, so the pending row ``ptt_top:ir``
+is removed, as the check asks. The worst setup path runs from
+``u_cluster_ingress.sector_event[33]`` through an INVx3 with 26 loads (215
+ps, 314 ps of slew) to ``slip_pulse`` of bank 4; this top had no repair
+after the tree, which the flow now adds. Sign-off's rule check of the
+routing finds 4,845 violations (end-of-line keep-outs 2,192, metal spacing
+969, shorts 807, end-of-line spacing 528, cut spacing 316, cut shorts 31,
+corner spacing 2), 3,105 of them in the window x < 60 um, y 240 to 280 um
+(``awk`` on ``routing/violations.txt``).
+
+The deck check (``--only drc``) had done 127 of its 586 windows after 1
+h 33 min, sharing the machine with the other run and the trials above;
+it could not end within the session and was stopped, so this top has no
+deck figure.
+
+The rebuild by ``make grt-top`` at commit b7277c4
+-------------------------------------------------
+
+The stamped stages were started on the flow of commit b7277c4 (this run's
+flow with the repair on the global routes) in ``build/ptt_top``. Its
+synthesized netlist and its floorplan database came out byte for byte
+equal to those of run top-grid-place (``cmp`` against
+``build/ptt_top_pdn``).

@@ -13,6 +13,7 @@ banks, the merge and concentration network and an AXI4-Lite register file.
 ![The routed sector tile, 69.2 x 138.0 um, pins on the bottom edge](doc/images/ptt_tile_routed.png)
 ![The top after placement, 768.1 x 379.9 um: sixteen tiles, the lower row mirrored, sixteen SRAMs in the spine](doc/images/ptt_top_placed.png)
 ![Placement density of the routed top in 10 um bins: tiles and SRAMs count as full; the crowded bins are in the west end zone and the spine](doc/images/ptt_top_density.png)
+![The router's 5,745 markers over the routed top of run top-route-third: most lie in the west end zone over the curvature table's read multiplexer](doc/images/ptt_top_markers.png)
 
 The first picture is the routed sector tile of run tile-signoff-first
 (tile RTL of 725d984), the second the outline of the top placed on the
@@ -22,7 +23,9 @@ added one buffer next to `scan_out`, too small to show at this scale.
 The third is the placement density of the routed top of run
 top-route-second (flow of commit 34bf816, RTL of 6aa82d6), drawn by
 `scripts/density_picture.tcl`; 84% of the router's remaining markers lie
-in the crowded west end zone at its left.
+in the crowded west end zone at its left. The fourth shows the router's
+markers on the routed top of run top-route-third (flow of 34497df), drawn
+by `scripts/marker_picture.tcl` from the router's report.
 
 ## Targets and measured results
 
@@ -32,15 +35,16 @@ run that measured it. Runs are listed in `runs/runs.csv` and recorded in
 `runs/`. The tile figures come from the whole sign-off run of the routed
 tile after its ECO (tile RTL unchanged since 725d984), run tile-signoff-eco
 at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
-`runs/signoff.csv`. The top's routed figures come from its first routed
-database, run top-route-second (flow of commit 34bf816, RTL of 6aa82d6):
-sign-off's whole run on it (run top-signoff-full, signoff 1.6d), and the
-project's flat timing on sign-off's extracted parasitics. The top's flow
-has changed since: its grid (run top-grid-place, flow of d47b6d5) and its
-tree stage (runs top-tree-axi and top-ladder, flow of 34497df). Their
-figures stand in rows of their own and come from placement, the tree stage
-and the global route, since no top of the new flow has been routed in
-detail yet.
+`runs/signoff.csv`. The top's routed figures come from two routed
+databases: the first, run top-route-second (flow of commit 34bf816, RTL of
+6aa82d6), with sign-off's whole run on it (run top-signoff-full, signoff
+1.6d) and the project's flat timing on sign-off's extracted parasitics;
+and the second, run top-route-third (flow of 34497df: the denser grid of
+run top-grid-place and the tree of runs top-tree-axi and top-ladder),
+with sign-off runs of its layout and timing groups (`--only`, signoff
+1.6d) and the project's flat timing on their parasitics. The flow of this
+commit adds slew and setup repair on the global routes, which no routed
+top has yet.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -52,10 +56,12 @@ detail yet.
 | top clock tree and hold, new tree on the old grid (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates, flow of c32c461 |
 | top placement and tree in the flow of this commit (new grid; not routed) | . | placed: setup +4.9 ps (top-grid-place, d47b6d5); tree stage (placement parasitics, both corners): setup -1.5 ps (TNS -2.3 ps), hold -51.2 ps after 9,559 HB cells; branch trim offsets -33.3 to +60.2 ps at the slow corner with the `axi_clk` domain no longer late (155 ps after the median before, run top-grid-place); registers 785.9 to 933.6 ps (SS); hottest west end zone bin 55.7% (74.6% under the routed top's tree, 66.5% in run top-tree-axi); global route without overflow, 1,547,259 um, hold -83.7 ps (TNS -39.4 ns) on the router's estimate at FF; drop on the placed top 1.01% (OpenROAD) | top-ladder, 34497df |
 | top routing and GDS | . | detailed routing, two passes of the router (4 h 23 min on 12 threads): 14,460 markers left, 84% of them in the west end zone; GDS written with the tile's GDS merged | top-route-second, 34bf816 |
+| top routing and GDS, flow of 34497df | . | two passes of the router in 2 h 10 min on 12 threads: 5,745 markers left, 66% of them west of x = 60 um, most over the curvature table's read multiplexer; GDS written with the tile's GDS merged | top-route-third |
+| top sign-off, layout and timing groups, flow of 34497df | . | `--only` runs: grid, macros, placement, parasitics, power pass; ir passes (pending row removed); clocks: port registers pass, 124 clock pins over 60 ps of slew at TT; open: routing (4,845 rule violations), lvs (272 shorts), slack (setup -227.5 ps at 158 endpoints, func SS; hold -71.9 ps at 1,617, func FF), electrical (237 pins over the slew limit); the deck check was stopped after 127 of 586 windows (no figure) | top-route-third (sign-off runs `ptt_top_lad3_layout`, `ptt_top_lad3_drc`) |
 | top sign-off, whole run | . | SIGNOFF FAIL: 21 checks pass (among them design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained, exceptions); drc fails with 1,461 markers of 15 rules that stock blocks do not break, 80% in the west end zone; record failed for want of the top's row in `runs/signoff.csv`, which a later `--record` run on the same routed top has since written (12 figures, commit c3df1d5); size, routing, lvs, slack, electrical, clocks and ir fail as in `signoff/pending`: router's 14,460 markers, 278 shorts, setup -68.6 ps at 172 endpoints (func, SS), hold -98.1 ps at 3,769 (func, FF), 190 pins over the slew limit, port register skew 70.9 ps (limit 44.55), drop 2.076% | top-signoff-full on the routed top of top-route-second (flow 34bf816) |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
 | top power | . | 288.49 mW on the workload at TT, each tile counted at its own 9.888 mW | `signoff run --only power,ir`, top-power-ir, on the routed top of top-route-second |
-| top IR drop | 2% in the top (3% a rail, 1% in the tile) | miss: 2.076% (VDD), 2.001% (VSS), worst at the tiles' supply nodes (pending); the denser grid now in `flow/top/pdn.tcl` gave 1.01% against 2.08% in OpenROAD's analysis of the placed top, not yet routed | top-power-ir; top-ir-grid |
+| top IR drop | 2% in the top (3% a rail, 1% in the tile) | 1.47% (VDD), 1.17% (VSS) on the routed top of the denser grid (sign-off ir passes); the earlier grid gave 2.076% and 2.001% | top-route-third; top-power-ir |
 | top function and logic checks | . | design, bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings pass on the routed top's final netlist in the whole run | top-signoff-full (flow 34bf816, RTL 6aa82d6) |
 | event rate | at most 56 cycles an event | 51 cycles (`FIGURE cycles_per_event`) | bench `test=workload`, b37cc09 |
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
@@ -104,8 +110,11 @@ Closed:
   scan chains stitched through its own flops, and its clock tree with the
   tiles balanced against their insertion delay and the SRAM clocks planned
   ahead of their drivers (run top-cts-real);
-* a first routed database and GDS of the top, with the tile's GDS merged
-  (run top-route-second), not yet clean (see Open);
+* routed databases and GDS of the top, with the tile's GDS merged (runs
+  top-route-second and top-route-third), not yet clean (see Open);
+* flow stages stamped by content, so that a stopped build goes on where
+  it stopped in a later session (`flow/stage.mk`, `scripts/stage.py`,
+  self-test `tests/test_stage.py` in CI);
 * the scan shift simulation through every chain at both levels
   (`scripts/scan_shift/run.sh`, on the placed netlists, and at the top
   on its final netlist), and the
@@ -117,51 +126,47 @@ Closed:
 
 Open:
 
-* The top's routing is not clean. Two passes of the router took 4 h 23
-  min on 12 threads and left 14,460 markers, 84% of them in the west end
-  zone (x < 60 um), where each of the curvature table's clock gates
-  drove its eight registers through a three-buffer tree of BUFx12 (1,928
-  such buffers under the top's 542 gates; run top-route-second, review
-  finding S10). The whole sign-off run on that routed top (run
-  top-signoff-full, both modes, every corner, 2 h 54 min on 8 jobs) ends
-  SIGNOFF FAIL: 21 checks pass; drc fails with 1,461 markers of 15 rules
-  that stock blocks do not break, 80% of them in the west end zone; size,
-  routing, lvs (278 shorts), slack, electrical, clocks and ir (2.076%
-  against 2%) fail as listed in `signoff/pending`; the record check failed
-  because `runs/signoff.csv` had no row for the top (written since by a
-  `--record` run on the same routed top, whose slack and power checks
-  gave the same figures). Since then the tree
-  stage no longer builds trees under small gates and keeps the branch
-  trim's delay buffers out of the west end zone (runs top-cts-gates,
-  top-tree-axi, top-ladder: the hottest west bin from 74.6% to 55.7%),
-  and the grid has M6 straps every 5.4 um and M7 every 10.8 um, which
-  halved the drop in OpenROAD's analysis of the placed top (2.08% to
-  1.01%, run top-ir-grid). No top of this flow has been routed in detail:
-  a first pass on the new tree was stopped at 30% and 40% (runs
-  top-tree-axi and top-ladder) with 28% fewer markers at 30% than under
-  the routed top's tree, to give memory to the sign-off run.
-* The top's detailed routing does not yet fit a session: two passes took
-  4 h 23 min after about 1 h 40 min of the stages before them, and the
-  router stops with DRT-1231 when it is run again on a routed database
-  (tried on the tile, run top-tree-axi), so it cannot go on in a later
-  session. The next routing run has to start at the beginning of a
-  session, on the global route of the flow (`build/ptt_top_lad3` of run
-  top-ladder, if the build folder is still there).
-* `make signoff` (`flow/release.mk`) has not been run end to end in one
-  go; each of its stages has been run on its own, and for the reason above
-  it does not fit a session as it stands.
-* Timing of the routed top (sign-off's extraction, tile views): setup
-  -68.6 ps at 172 endpoints (func, SS, long top paths such as the
-  concentrators into the east output stage), hold -98.1 ps at 3,769
-  endpoints (func, FF), 190 pins over the 320 ps slew limit (SS, on
-  repair buffers). The path from `rst_n` to the `res_valid` and `res_end`
-  outputs opens in `ptt_result_out`, whose valid and end ports are masked
-  by the east reset stage so that they fall as soon as `rst_n` does; the
-  shift constraints gave it the reset bound of 4 ns less the outputs'
-  4 ns outside. The path from a reset to a quiet output now keeps the
-  whole shift period (`flow/sdc/ptt_top_shift.sdc`), and output setup in
-  shift passes on the same routed top (run top-slack-sdc, review finding
-  S12).
+* The top's routing is not clean. On the flow of 34497df (the tree with
+  delay ladders and the denser grid), two passes of the router took 2 h
+  10 min on 12 threads and left 5,745 markers (14,460 under the earlier
+  tree, run top-route-second), 66% of them west of x = 60 um; 3,105 of
+  sign-off's 4,845 rule violations lie in one 60 x 40 um window over the
+  curvature table's read multiplexer (1,882 OAI22x1 and 565 OR4x1 beside
+  the 64 entries and their 120 x4 clock gates: under 40% of its area,
+  but crowded in pins), and lvs finds 272 shorts, one of them joining VDD
+  and VSS (run top-route-third, review finding S10). The placer's
+  routability mode does not see that crowding (its inflation changes the
+  cell area by less than 0.01%); its mode on the global router's estimate
+  crashes in this OpenROAD build, and a placement density of 0.40 instead
+  of 0.50 took the window from 886 to 759 um2 of cells with placed setup
+  still met (+0.9 ps), a trial not yet in the flow (run top-route-third).
+* Sign-off on that routed top (`--only` runs, not a whole run): grid,
+  macros, placement, parasitics and power pass; ir now passes (1.47% on
+  VDD, 1.17% on VSS, so its pending row is gone); clocks pass at the port
+  registers but 124 clock pins exceed 60 ps of slew at TT; slack, lvs,
+  routing and electrical stay open with the figures in `signoff/pending`:
+  setup -227.5 ps at 158 endpoints (func, SS), hold -71.9 ps at 1,617
+  (func, FF), 237 pins over the slew limit. The deck check was stopped
+  after 127 of its 586 windows, since it could not end within the
+  session, so this top has no deck figure; the deck figure in
+  `signoff/pending` is still that of run top-route-second.
+* That routed top had no repair after the tree. The flow now repairs slew
+  and setup on the global routes (`flow/top/global_route_post.tcl`), which
+  on the same tree took the register paths of `clk` from -187.8 ps to
+  -16.8 ps on the router's estimate; no top has been routed with it yet.
+  `make grt-top` was started on the flow of this commit in the last hours
+  of the session (stamped stages, `build/ptt_top`); its synthesis and
+  floorplan came out byte for byte equal to those of run top-grid-place.
+* The top's detailed routing has to finish within one session: the router
+  stops with DRT-1231 when it is run again on a routed database with
+  markers left, also after an incremental global route (tried on the
+  tile, run top-route-third).
+* `make signoff` (`flow/release.mk`) has not been run end to end. Its
+  stages are now stamped by content (`flow/stage.mk`), so a run that a
+  session's end stops goes on at the first stage whose stamp does not
+  hold; from an empty build folder it takes about three sessions (the
+  tile's flow, the top's flow with 2 h 10 min of detailed routing, and
+  the whole sign-off runs of both levels, about 3 h for the top).
 * The top's clock balance and hold: the tree stage's placement estimate
   gave a register spread of 60 ps (SS) and -77 ps of hold left after
   12,816 hold buffers, but flat timing on the global-route netlist with
