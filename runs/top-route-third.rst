@@ -237,6 +237,34 @@ h 33 min, sharing the machine with the other run and the trials above;
 it could not end within the session and was stopped, so this top has no
 deck figure.
 
+Project scripts on these outputs
+--------------------------------
+
+``make -k -j 2 flat-timing`` and ``make check-targets`` with
+``TOP_SIGNOFF=build/signoff/ptt_top_lad3_layout`` (its final netlist and
+extracted parasitics), ``TOP_FINAL_ODB=build/ptt_top_lad3/final.odb`` and
+the tile of run tile-signoff-eco:
+
+.. code-block:: text
+
+   func slow:  FAIL setup -227.5 ps, 372 failing; FAIL hold -87.5 ps, 332 failing
+               FAIL boundary worst setup -77.8 ps, worst hold 15.8 ps; FAIL skew 284.0 ps
+   func fast:  PASS setup 80.0 ps; FAIL hold -71.9 ps, 1589 failing
+               FAIL boundary worst setup 341.8 ps, worst hold -15.5 ps; FAIL skew 165.4 ps
+   shift slow: PASS setup 2805.7 ps; FAIL hold -87.5 ps, 351 failing; FAIL skew 284.0 ps
+   shift fast: PASS setup 3307.8 ps; FAIL hold -71.9 ps, 1570 failing; FAIL skew 165.4 ps
+   skew, slow: top registers 763.4 to 932.5 ps, SRAMs 648.6 to 790.9 ps, tiles about 800 to 900 ps;
+               earliest g_bank[3].u_bank.u_sram/clk, latest u_curv_table.table_entry[1][55]
+   PASS  tile utilization  57.8%;  PASS slvt ptt_tile 17.4%;  PASS slvt ptt_top 8.1%
+   PASS  channels 10.26 um over 14 channels;  N/A clock pin slew (no clock-path slew limit in the SDC)
+
+Against run top-route-second (same script on that run's sign-off
+outputs) the skew at the slow corner grew from 212.1 to 284.0 ps at both
+ends: the latest top register from 904.8 ps (``u_broadcast.bc_data[202]``)
+to 932.5 ps (the curvature table's, under its x4 gates), and the earliest
+SRAM clock, which the tree stage plans ahead of its drivers, from 692.6 to
+648.6 ps; the top's registers spread over 169.1 ps against 121.0 ps.
+
 The rebuild by ``make grt-top`` at commit b7277c4
 -------------------------------------------------
 

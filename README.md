@@ -69,7 +69,7 @@ top has yet.
 | tile utilization | 58% | 57.8% placed, 62.7% final | `make check-targets` |
 | tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-eco |
 | top outline | about 2:1 | 768.096 x 379.890 um (2.02), channels 10.26 um | `make check-top-floorplan`, top-place-real |
-| SLVT share | at most 28% of cells | tile 17.4% (final), top 7.8% (final), 16.4% over all levels | `make check-targets`, top-route-second |
+| SLVT share | at most 28% of cells | tile 17.4% (final), top 8.1% (final), 16.5% over all levels | `make check-targets`, top-route-third |
 | tile IR drop | 1% | 0.19% (VDD) | tile-signoff-eco |
 | tile DRC, LVS | no error beyond a stock block's | 0 deck violations, 0 router markers; LVS passes | tile-signoff-eco |
 | tile clock | . | latency 258 ps, skew 62 ps, port register skew 35.6 ps (limit 44.6), slew 32 ps | tile-signoff-eco |
@@ -78,8 +78,8 @@ top has yet.
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | miss: 165.9 ps at FF and 212.1 ps at SS over every register and SRAM clock pin; top registers alone spread 117.8 ps (FF) and 121.0 ps (SS); by `scripts/flat_timing.tcl` on the routed top with sign-off's extracted parasitics and the signed-off tile (209.5 ps on the global-route estimate, run top-route-first) | top-route-second, 34bf816 |
-| flat timing across the hierarchy | slack >= 0 | on the same data: setup +79.3 ps, hold -98.1 ps at 3,794 endpoints (FF); worst across a tile boundary: setup +356.9 ps, hold -31.3 ps (FF); slow corner: setup -73.4 ps at 199 endpoints, worst across a tile boundary -55.9 ps (into tile 1 through a hold buffer on the top's side), hold -86.5 ps at 1,927 endpoints; shift mode with the corrected shift constraints: setup +2803.6 ps (SS) and +3310.7 ps (FF), hold -86.5 ps at 1,909 endpoints (SS) and -98.1 ps at 3,805 (FF) | top-route-second, 34bf816; shift from top-slack-sdc |
+| skew across the hierarchy | at most 100 ps | miss: 165.4 ps at FF and 284.0 ps at SS over every register and SRAM clock pin on the routed top of run top-route-third (SRAM clocks planned early: 648.6 to 790.9 ps at SS; top registers alone 763.4 to 932.5 ps, 169.1 ps); 165.9 and 212.1 ps on the routed top of run top-route-second; by `scripts/flat_timing.tcl` on sign-off's extracted parasitics and the signed-off tile | top-route-third; top-route-second |
+| flat timing across the hierarchy | slack >= 0 | routed top of run top-route-third: func SS setup -227.5 ps at 372 endpoints, hold -87.5 ps at 332, worst across a tile boundary setup -77.8 ps; func FF setup +80.0 ps, hold -71.9 ps at 1,589, boundary hold -15.5 ps; shift: setup +2805.7 ps (SS) and +3307.8 ps (FF), hold -87.5 ps at 351 (SS) and -71.9 ps at 1,570 (FF). Routed top of run top-route-second: func SS setup -73.4 ps at 199, hold -98.1 ps at 3,794 (FF) | top-route-third; top-route-second, 34bf816 |
 
 ## RTL freeze
 
@@ -167,7 +167,13 @@ Open:
   hold; from an empty build folder it takes about three sessions (the
   tile's flow, the top's flow with 2 h 10 min of detailed routing, and
   the whole sign-off runs of both levels, about 3 h for the top).
-* The top's clock balance and hold: the tree stage's placement estimate
+* The top's clock balance and hold. On the routed top of run
+  top-route-third the port registers pass sign-off's clocks check, but
+  the skew across the hierarchy is 165.4 ps (FF) and 284.0 ps (SS)
+  against 100 ps, and hold misses by 71.9 ps at 1,617 endpoints (func,
+  FF), mostly scan inputs; the hold repair on the global routes is too
+  slow to be in the flow, and no repair after routing exists yet. How it
+  came to this: the tree stage's placement estimate
   gave a register spread of 60 ps (SS) and -77 ps of hold left after
   12,816 hold buffers, but flat timing on the global-route netlist with
   the router's wire estimate gives a spread of 143.5 ps at FF among the
