@@ -203,8 +203,8 @@ Open:
   the skew across the hierarchy stays at 191.5 ps (FF) and 265.6 ps (SS)
   (run top-grt-gates). The hold misses that the repair leaves are mostly
   at register inputs fed from ports, which have less than 95 ps of setup
-  slack at the slow corner, so delay cells cannot mend them. The new tree
-  has not been routed, since hold and setup are not yet near enough. On
+  slack at the slow corner, so delay cells cannot mend them. That tree
+  was not routed. On
   the placement of the denser grid (run top-grid-place) the branch trim
   left the `axi_clk` domain 155 ps late: the SDC defines `axi_clk` at the
   AXI gate's output, so the tree builder's balancer took its registers'
@@ -218,8 +218,11 @@ Open:
   under the tree of run top-tree-axi and hold is worse (-83.7 ps against
   -59.8 ps, read on each global route at the fast corner alone); 41 ps of
   that lie in the router's estimate of the trunk's first two wires, 341 um
-  from the clock port at the west edge to the root buffer and 105 um on,
-  whose layout on the two global routes has not been read yet.
+  from the clock port at the west edge to the root buffer and 105 um on.
+  On the routed top of run top-route-third the trunk from the port runs
+  through three wire buffers (`wire28116` to `wire28114`) before the root
+  buffer; a delay there is common to every register and moves only the
+  mean arrival, from which the port budgets count, not the skew.
 * The top's synthesized netlist is over its cell ceiling
   (`signoff/pending`).
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
