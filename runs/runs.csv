@@ -32,3 +32,4 @@ top-ladder,2026-12-26,34497df (RTL 6aa82d6),ptt_top,clock tree on the placement 
 top-signoff-full,2026-12-26,routed top of top-route-second (flow 34bf816 RTL 6aa82d6),ptt_top,whole sign-off run (signoff 1.6d),-68.6,-3656,-98.1,,1461,13206,,SIGNOFF FAIL: 21 passed; failed drc (15 rules beyond stock blocks) and record (no row yet); open size routing ir lvs slack clocks electrical; 2 h 54 min on 8 jobs
 top-route-third,2026-12-26,34497df (RTL 6aa82d6) routed by the flow of 489baf4,ptt_top,detailed routing (two passes) fill final database and GDS,,,,0,5745,,,router markers 5745 (14460 in top-route-second); 66% west of x 60 um (84%); shorts 802 (2879); 2 h 10 min on 12 threads (4 h 23 min); peak 24.6 GB; wire 1386208 um
 top-signoff-third,2026-12-26,routed top of top-route-third (flow 34497df RTL 6aa82d6),ptt_top,sign-off layout and timing groups (--only; signoff 1.6d),-227.5,-3273,-71.9,,4845,13045,,grid macros placement parasitics power pass; ir passes 1.47% VDD 1.17% VSS (row removed); clocks: port registers pass and 124 clock pins over 60 ps slew at TT; lvs 272 shorts; 237 slew pins; deck check stopped after 127 of 586 windows
+top-grt-repair,2026-12-26,b7277c4 (RTL 6aa82d6),ptt_top,make grt-top: stamped stages through global route with slew and setup repair,-223.1,-7865,-105.3,0,,,,placement byte-identical to top-grid-place; register paths of clk -16.8 ps at one endpoint; rest in the path-delay group (axi_aresetn to axi_rdata); 76 slew buffers; 449 setup endpoints repaired; GRT 1547259 um; stage 36 min

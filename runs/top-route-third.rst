@@ -273,3 +273,28 @@ flow with the repair on the global routes) in ``build/ptt_top``. Its
 synthesized netlist and its floorplan database came out byte for byte
 equal to those of run top-grid-place (``cmp`` against
 ``build/ptt_top_pdn``).
+Its placed database is byte for byte that of run top-grid-place; its tree
+stage gave the figures of run top-ladder (registers 785.9 to 933.6 ps at
+the slow corner, tile registers -12.1 to +8.7 ps from the free registers),
+though its database differs from run top-ladder's in a few bytes. The
+global-route stage with the repair (36 min) gave, as in the trial:
+
+.. code-block:: text
+
+   [INFO FLW-0973] Timing on the global routes before repair:
+   worst slack max -1025.20
+   worst slack min -105.20
+   [INFO RSZ-0038] Inserted 76 buffers in 92 nets.
+   [INFO RSZ-0094] Found 449 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 606 instances: 283 up, 0 up match, 0 down, 323 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO FLW-0974] Timing on the global routes after repair:
+   worst slack max -223.13
+   worst slack min -105.28
+   tns max -7865.29
+   Total            24521215       2415753            9.85%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1547259 um
+
+Its stamps (``build/stamps/top-{synth,floorplan,place,cts,grt}.json``)
+hold, so ``make gds-top`` goes on at the detailed routing stage in a later
+session if the build folder is kept.

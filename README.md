@@ -154,9 +154,13 @@ Open:
   and setup on the global routes (`flow/top/global_route_post.tcl`), which
   on the same tree took the register paths of `clk` from -187.8 ps to
   -16.8 ps on the router's estimate; no top has been routed with it yet.
-  `make grt-top` was started on the flow of this commit in the last hours
-  of the session (stamped stages, `build/ptt_top`); its synthesis and
-  floorplan came out byte for byte equal to those of run top-grid-place.
+  `make grt-top` on the flow of commit b7277c4 (stamped stages,
+  `build/ptt_top`) gave the same synthesis, floorplan and placement, byte
+  for byte, as run top-grid-place, and a global route without overflow
+  whose register paths miss setup by 16.8 ps at one endpoint on the
+  router's estimate (hold -105.3 ps, not repaired); `make gds-top` goes
+  on from its detailed routing in a later session if the build folder is
+  kept (run top-route-third).
 * The top's detailed routing has to finish within one session: the router
   stops with DRT-1231 when it is run again on a routed database with
   markers left, also after an incremental global route (tried on the
