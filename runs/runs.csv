@@ -40,3 +40,4 @@ top-signoff-eco,2026-12-27,5e8a69e on the routed top of top-eco-first (flow b727
 tile-rebuild,2026-12-27,5e8a69e (tile RTL 725d984),ptt_tile,make tile from an empty folder (build/ptt_tile_re) through ECO and views; whole sign-off run,+1.1,0,+5.8,,0,5780,39370,SIGNOFF PASS: 27 passed (signoff 1.6d; -D tile_work=build/ptt_tile_re; not recorded); synthesis and LEF byte-identical to tile-signoff-eco; final netlist GDS and timing views differ; router 0 violations after 1 h 53 min on 8 threads beside other runs; wire 212480 um; power 9.886 mW
 top-place-west,2026-12-27,this commit (RTL 6aa82d6),ptt_top,placement tree and global route with the west end zone at 60% for global placement,+14.3,,-108.0,0,,,,placed +1.64 ps; window x<60 y240-280 pins 39411 to 24728; curvature table over 68 bins of 10 um (44) hottest 1513 pins (2151); GRT 1601479 um no overflow; slack on the GRT estimate one session both corners (clk group; hold FF at u_cluster_ingress.port_data[461])
 top-route-west,2026-12-27,7c96915 (flow of 1108f2a; RTL 6aa82d6),ptt_top,detailed routing (two passes) on the placement of top-place-west,,,,0,3838,,,router markers 3838 (5783 in top-route-fourth); window x<60 y240-280: 764 (3008); west end zone 1857 (3914); spine 1981 (1868); shorts 445 (849); 2 h 19 min on 12 threads; peak 23.4 GB; fill GDS and ECO still running at landing; not signed off
+tile-signoff-rebuild,2026-12-27,c1664dc (tile RTL 725d984),ptt_tile,make tile from an empty build folder; whole sign-off run --record,+1.1,0,+5.8,,0,5780,39370,SIGNOFF PASS: 26 passed (signoff 1.6d); same figures as tile-rebuild; router 0 violations after 50 min on 8 threads; wire 212483 um; power 9.886 mW; recorded in runs/signoff.csv
