@@ -88,23 +88,30 @@ named by their plusargs, as in ``design.json``.
                                                                                                                 the window (3,008): open
    S11   serious   the worst flat hold misses (-134 ps, FF) are  hold repair may use the HB delay cells; the    run top-eco-first: hold at FF
                    scan inputs whose chain neighbour hangs on    scan hops between clk and axi_clk, which the   -73.9 ps at 1,671 endpoints to
-                   another branch of the tree; after the hold    flow's repair does not see, get three HB4      -41.4 ps at 272, at SS -90.8 to
-                   ECO, port paths remain: track inputs miss     cells each; after routing, the ECO stage adds  -15.4 ps; 807 shorts after one
-                   hold at FF, cluster inputs setup at SS        HB cells where setup at SS affords them        router pass; port paths: open
-                                                                 (flow/top/eco.tcl). Port paths keep their
-                                                                 misses: read one corner a session on the
-                                                                 routed top (run top-place-west), a
-                                                                 register's late and early clock edges lie 99
-                                                                 ps apart at SS and 66 ps at FF (the 5%
-                                                                 derates on 810 and 530 ps of insertion), and
-                                                                 a port path runs from one edge of the
-                                                                 reference register to the other of its own,
-                                                                 while the track input registers arrive within
-                                                                 -8 and +3 ps of the mean; a hold delay at FF
-                                                                 costs 2.2 times as much at SS, and no offset
-                                                                 within the clocks check's 44.55 ps mends
-                                                                 both. A shorter insertion is the fix, not
-                                                                 yet made
+                   another branch of the tree; after the hold    flow's repair does not see, get three HB4      -41.4 ps at 272, at SS -90.8
+                   ECO, port paths remain: track inputs miss     cells each; after routing, the ECO stage adds  to -15.4 ps; 807 shorts after
+                   hold at FF, cluster inputs setup at SS        HB cells where setup at SS affords them        one router pass; port paths:
+                                                                 (flow/top/eco.tcl). Port paths keep their      open; run top-tree-insertion
+                                                                 misses: read one corner a session on the       (tree stage, placement
+                                                                 routed top (run top-place-west), a register's  parasitics)
+                                                                 late and early clock edges lie 99 ps apart at
+                                                                 SS and 66 ps at FF (the 5% derates on 810 and
+                                                                 530 ps of insertion), and a port path runs
+                                                                 from one edge of the reference register to
+                                                                 the other of its own, while the track input
+                                                                 registers arrive within -8 and +3 ps of the
+                                                                 mean; a hold delay at FF costs 2.2 times as
+                                                                 much at SS, and no offset within the clocks
+                                                                 check's 44.55 ps mends both. A shorter
+                                                                 insertion is the fix: the tree builder's
+                                                                 delay buffers now go after the tree and the
+                                                                 registers wait for the latest tile at the
+                                                                 register tree's root, about 10% less
+                                                                 insertion at the tree stage
+                                                                 (flow/top/cts_repair.tcl); the ECO's delay
+                                                                 cells include SLVT ones, which spend 16% less
+                                                                 setup at SS for each ps of hold at FF (not
+                                                                 yet run)
    S12   serious   in shift mode the path from rst_n to          the path from a reset to a quiet output keeps  run top-slack-sdc (output
                    res_valid and res_end, through the east       the whole shift period (10 ns), as in func it  setup in shift passes)
                    reset stage's mask, got the reset bound of 4  keeps the whole core period

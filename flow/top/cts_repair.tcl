@@ -408,6 +408,33 @@ proc leaf_nets {} {
   return $leaves
 }
 
+# -----------------------------------------------------------------------------
+# The tree builder's delay buffers
+# -----------------------------------------------------------------------------
+
+# The tree builder's latency balancer puts chains of delay buffers in the
+# tree from its own estimates: on the placed top of run top-tree-insertion
+# 537 of them, 14 (314 ps at the slow corner) in front of the register
+# tree's root, and 4 to 10 on the macro tree's branches, so that the
+# tiles' registers then came 82 to 171 ps early and the branch trim put up
+# to seven more buffers in front of each tile pin. The registers arrived
+# at 965 ps on average, and a port path carries the 5% derates on all of
+# that insertion except the trunk (review finding S11). Every delay buffer
+# of the balancer goes here; the registers are then made to wait for the
+# latest tile at the register tree's root, and the branch trim below lines
+# up the gates and leaves as before. In that run this took the mean
+# register arrival at the slow corner from 965 to 868 ps with the setup
+# and hold after the tree stage no worse.
+set stripped 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_buffer $inst
+    incr stripped
+  }
+}
+utl::info FLW 1003 "Removed $stripped delay buffers of the tree builder's latency balancer."
+estimate_parasitics -placement
+
 set leaves [leaf_nets]
 set per_leaf {}
 set hung 0
@@ -471,7 +498,35 @@ estimate_parasitics -placement
 # Gates behind the AXI gate follow in the second round, once it is right.
 # A third round lines up what the ladders left: with two rounds, the ladders
 # ended at -51.3 to +98.1 ps; with three, -33.3 to +60.2 ps (run top-ladder).
+# -----------------------------------------------------------------------------
+# Register tree root
+# -----------------------------------------------------------------------------
+
+# Without the balancer's buffers the tiles' registers come after the free
+# registers. The free registers wait for the latest tile by buffers in front
+# of the register tree's root, shared by all of them; the earlier tiles get
+# buffers at their pins below.
 set step 25.0
+set groups [register_groups]
+set target [free_mean $groups]
+set insertion [tile_insertion slow]
+set latest -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ptt_tile"} {
+    set latest [expr {max($latest, [late_arrival [$inst findITerm clk] clk slow] + $insertion - $target)}]
+  }
+}
+set root [$block findInst clkbuf_regs_0_clk]
+if {$root eq "NULL"} {
+  utl::error FLW 1004 "No register tree root clkbuf_regs_0_clk."
+}
+set root_count [expr {$latest > 0 ? int(ceil($latest / $step)) : 0}]
+if {$root_count > 0} {
+  insert_buffers [input_iterm $root] $root_count
+}
+utl::info FLW 1005 [format "Latest tile %+.1f ps from the free registers at the slow corner; %d delay buffers at the register tree's root." $latest $root_count]
+estimate_parasitics -placement
+
 set groups [register_groups]
 set spread_before {}
 set removed 0
