@@ -37,11 +37,41 @@ foreach file {extracted.spef setup_slack.txt} {
 set hold_margin_ps 5.0
 set setup_guard_ps 25.0
 set rounds 6
-# Delay of each cell at the fast corner with a light load, and the slow
-# corner's delay taken as this many times it (Liberty of the platform:
-# HB1 13 ps FF and 26 ps SS, HB4 36 and 73 ps).
-set slow_ratio 2.2
-set delay_cells {HB4xp67_ASAP7_75t_R 36.0 HB3xp67_ASAP7_75t_R 28.0 HB2xp67_ASAP7_75t_R 20.0 HB1xp67_ASAP7_75t_R 13.0}
+# Each delay cell with its delay at the fast corner under a light load and
+# the factor that gives its cost at the slow corner, the derates (1.05 late,
+# 0.95 early) and about 5% of wire included (Liberty of the platform at a
+# 20 ps input slew: HB4 RVT 38 ps FF and 72 ps SS, SLVT 29 and 45 ps). The
+# SLVT cells cost 16% less setup at the slow corner for each ps of hold at
+# the fast one, which is what the port paths of review finding S11 lack;
+# the RVT cells stay for the larger delays.
+set delay_cells {
+  HB4xp67_ASAP7_75t_R  35.0 2.2
+  HB3xp67_ASAP7_75t_R  28.0 2.15
+  HB4xp67_ASAP7_75t_SL 26.0 1.85
+  HB3xp67_ASAP7_75t_SL 20.5 1.85
+  HB2xp67_ASAP7_75t_SL 15.0 1.85
+  HB1xp67_ASAP7_75t_SL  9.5 1.95
+}
+
+# The delay cell for an endpoint that needs need ps at the fast corner with
+# budget ps of setup to spend at the slow corner: of the affordable cells
+# that cover the need, the one that costs least at the slow corner, else
+# the affordable one with the most delay; empty if none is affordable.
+proc choose_delay_cell {delay_cells need budget} {
+  set cover {}
+  set most {}
+  foreach {cell delay ratio} $delay_cells {
+    set cost [expr {$delay * $ratio}]
+    if {$cost > $budget} continue
+    if {$delay >= $need && ($cover eq "" || $cost < [lindex $cover 2])} {
+      set cover [list $cell $delay $cost]
+    }
+    if {$most eq "" || $delay > [lindex $most 1]} {
+      set most [list $cell $delay $cost]
+    }
+  }
+  return [expr {$cover ne "" ? $cover : $most}]
+}
 
 eco_read_corner fast
 read_db $::env(ECO_IN)
@@ -97,17 +127,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set need [expr {$hold_margin_ps - $slack}]
     set budget [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
                       - $setup_guard_ps - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
-    set choice ""
-    foreach {cell delay} $delay_cells {
-      if {$delay * $slow_ratio > $budget} continue
-      set choice [list $cell $delay]
-      if {$delay <= $need} break
-    }
+    set choice [choose_delay_cell $delay_cells $need $budget]
     if {$choice eq ""} {
       dict set unmendable $name [format "needs %.1f ps, setup affords %.1f ps at the slow corner" $need $budget]
       continue
     }
-    lassign $choice cell delay
+    lassign $choice cell delay cost
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
       utl::error FLW 996 "Endpoint $name is not in the database."
@@ -121,7 +146,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list $x $y] -buffer_name $instance -net_name ${instance}_net
     set before [expr {[dict exists $spent $name] ? [dict get $spent $name] : 0.0}]
-    dict set spent $name [expr {$before + $delay * $slow_ratio}]
+    dict set spent $name [expr {$before + $cost}]
     incr inserted
   }
   utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack, $inserted delay cells added."
