@@ -181,7 +181,13 @@ proc worst {args} {
   if {[llength $paths] == 0} {
     return "no path"
   }
+  # One path a group comes back; the worst of them counts.
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[$other slack] < [$path slack]} {
+      set path $other
+    }
+  }
   return [format "%+.1f ps at %s" [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
 }
 
