@@ -41,3 +41,6 @@ tile-rebuild,2026-12-27,5e8a69e (tile RTL 725d984),ptt_tile,make tile from an em
 top-place-west,2026-12-27,this commit (RTL 6aa82d6),ptt_top,placement tree and global route with the west end zone at 60% for global placement,+14.3,,-108.0,0,,,,placed +1.64 ps; window x<60 y240-280 pins 39411 to 24728; curvature table over 68 bins of 10 um (44) hottest 1513 pins (2151); GRT 1601479 um no overflow; slack on the GRT estimate one session both corners (clk group; hold FF at u_cluster_ingress.port_data[461])
 top-route-west,2026-12-27,7c96915 (flow of 1108f2a; RTL 6aa82d6),ptt_top,detailed routing (two passes) on the placement of top-place-west,,,,0,3838,,,router markers 3838 (5783 in top-route-fourth); window x<60 y240-280: 764 (3008); west end zone 1857 (3914); spine 1981 (1868); shorts 445 (849); 2 h 19 min on 12 threads; peak 23.4 GB; fill GDS and ECO still running at landing; not signed off
 tile-signoff-rebuild,2026-12-27,c1664dc (tile RTL 725d984),ptt_tile,make tile from an empty build folder; whole sign-off run --record,+1.1,0,+5.8,,0,5780,39370,SIGNOFF PASS: 26 passed (signoff 1.6d); same figures as tile-rebuild; router 0 violations after 50 min on 8 threads; wire 212483 um; power 9.886 mW; recorded in runs/signoff.csv
+top-size-polarity,2026-12-27,c1664dc (RTL 6aa82d6),ptt_top,synthesis (make synth-top-ci) and sign-off --only size rtl equiv on a netlist database,,,,,,,55857,trial not in the flow: 1496 flip-flops storing the complement remove 2172 inverters (53685 logic cells; size passes) but rtl fails (2283 registers and 188 outputs differ); netlist kept as synthesized
+top-tree-insertion,2026-12-27,d3426e3 (RTL 6aa82d6; early tile views),ptt_top,tree stage trials a to k on an early placed top,-2.8,,-70.2,,,,,trial e taken: balancer delay buffers removed and registers wait at the register root; mean late register arrival SS 965.0 to 868.2 ps (FF 615.1 to 566.4); flow tree setup -4.7 hold -74.5; SLVT tree buffers and tiles fed from the trunk no better
+top-rebuild,2026-12-27,d3426e3 (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,placement tree stage and global route,+6.7,,-99.6,0,,,60531,placed -1.0 ps (SS ideal clock); tree stage mean late register arrival SS 843.7 FF 552.5 ps; GRT 1596628 um no overflow; slack on the GRT estimate one corner a session (scripts/port_clock.tcl): setup SS +6.7 hold FF -99.6 (scan in) and track inputs -38.6 at FF -89.3 at SS

@@ -1,0 +1,109 @@
+Top built again on the rebuilt tile, with the shorter insertion
+================================================================
+
+The build folder of this session was empty, so the top was built again
+from the committed files on the views of the tile of run
+tile-signoff-rebuild: ``make place-top`` at commit 15a4086 and ``make
+grt-top`` at commit d3426e3, whose tree stage removes the tree builder's
+balancer delay buffers and lets the free registers wait for the latest
+tile at the register tree's root (run top-tree-insertion). RTL of
+6aa82d6; flow otherwise that of run top-place-west (west end zone at 60%
+for global placement).
+
+Synthesis, floorplan and placement
+----------------------------------
+
+.. code-block:: text
+
+   synthesis                     60,531 cells (55,857 logic cells, as before)
+   [INFO FLW-0902] Swapped 15745 flops for scan flops.
+   [INFO FLW-0903] Connected 542 clock gate test enables to scan_en.
+   [INFO FLW-0917] West end zone 0.864 to 69.280 um at most 60% for global placement.
+   eight chains of 1,968 or 1,969 scan flops (chains 16 to 23)
+   worst slack max -1.00         (after placement repair, SS, ideal clock)
+
+The stages took 45 minutes together, placement beside the tile's sign-off
+run. Placed setup is within the 5% of the period (-45 ps) that the plan
+asks for.
+
+Tree stage
+----------
+
+.. code-block:: text
+
+   [INFO FLW-1003] Removed 519 delay buffers of the tree builder's latency balancer.
+   [INFO FLW-0968] Hung 449 of 451 small gates on register leaf nets, 87.8 um away at most.
+   [INFO FLW-1005] Latest tile +187.5 ps from the free registers at the slow corner; 8 delay buffers at the register tree's root.
+   [INFO FLW-0956] Branch trim: removed 0 and added 1693 delay buffers, moved 538 branches, offsets -35.5 to +148.2 ps, were -244.6 to +159.3 ps.
+   [INFO FLW-0963] Tile registers -11.7 to +8.3 ps from the free registers at the slow corner, were -114.3 to -34.5 ps, with 244.7 ps of insertion.
+   [INFO FLW-0982] 26 scan hops between clk and axi_clk got 3 delay cells each.
+   [INFO RSZ-0032] Inserted 29 hold buffers.
+   [INFO FLW-0960] Late clock at the slow corner: registers 798.3 to 989.3 ps, mean 843.7, tile pins 584.4 to 606.8 ps, tile insertion 244.7 ps.
+   [INFO FLW-0960] Late clock at the fast corner: registers 511.5 to 648.7 ps, mean 552.5, tile pins 388.7 to 411.1 ps, tile insertion 147.5 ps.
+   worst slack max -33.30
+   worst slack min -68.11
+
+(the stage's own figures, both corners in one session). The mean late
+register arrival is 843.7 ps at SS and 552.5 ps at FF, against 872.7 and
+560.5 ps on the tree of run top-place-west (older tile views, flow
+without the change). Two banks take their clock from nets that lead
+their earliest driving register by 93.5 and 73.2 ps at FF (bank_lead
+asks for 45); the others lead by 30.9 to 46.9 ps.
+
+``scripts/port_clock.tcl`` on the stage's database, placement
+parasitics, one corner a session:
+
+.. code-block:: text
+
+                                        SS                    FF
+   mean register arrival                792.9 ps              519.5 ps
+   reference register                   u_result_out          an extrapolator
+                                        .res_data[76]         register
+   track input registers, late          823.5 to 868.6        543.2 to 576.4
+   cells shared with the reference      3 to 13               3 to 17
+   setup from trk_* / clu_*             +25.0 / -9.8 ps       +137.0 / +113.7 ps
+   hold from trk_* / clu_*              -84.1 / -2.2 ps       -61.3 / -3.1 ps
+   worst setup, worst hold              -9.8, -84.1 ps        +113.7, -61.3 ps
+
+The worst paths of the design at this stage are port paths: cluster
+inputs for setup at SS and the track input registers for hold at both
+corners (review finding S11).
+
+Global route
+------------
+
+``make grt-top``: the tree stage (about 25 minutes) and the global
+route stage (26 minutes) from 08:11 to 08:53.
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:   Total overflow 0 on M2 to M7
+   [INFO GRT-0018] Total wirelength: 1596628 um
+   [INFO RSZ-0034] Found 403 slew violations.  (repair with a 20% margin)
+   [INFO RSZ-0039] Resized 190 instances.
+   [INFO RSZ-0038] Inserted 118 buffers in 264 nets.
+   [INFO FLW-0974] Timing on the global routes after repair:
+   worst slack max -260.30      (the path-delay group at trk_ready[3], as in run top-place-west)
+
+No overflow; 1,596,628 um of wire against 1,601,479 um in run
+top-place-west. ``scripts/port_clock.tcl`` on the stage's database and
+its wire estimate (``5_1_grt_slow.spef`` and ``5_1_grt_fast.spef``, one
+corner a session):
+
+.. code-block:: text
+
+                                        SS                    FF
+   mean register arrival                836.0 ps              552.3 ps
+   setup from trk_* / clu_*             +25.6 / +7.8 ps       +105.4 / +90.7 ps
+   hold from trk_* / clu_*              -89.3 / -56.3 ps      -38.6 / -12.1 ps
+   worst setup, all paths               +6.7 ps               +90.7 ps
+   worst hold, all paths                -112.1 ps (scan in    -99.6 ps (scan in
+                                        of a merge node)      of a cluster register)
+
+Setup at SS is met on the global routes' estimate (+6.7 ps; run
+top-place-west read +14.3 ps on its own), and hold at FF misses by
+99.6 ps (-108.0 ps there). Hold is mended after routing by the ECO stage
+(``make eco-top``), which has not run on this top.
+
+Detailed routing (``make gds-top``, 12 threads, two passes) started at
+08:53 on this database.

@@ -40,35 +40,36 @@ database of its global route.
 The tile is signed off; the design as a whole is not. The table gives
 each target of the requirements against what has been measured, with the
 run that measured it. Runs are listed in `runs/runs.csv` and recorded in
-`runs/`. The tile figures come from the whole sign-off run of the routed
-tile after its ECO (tile RTL unchanged since 725d984), run tile-signoff-eco
-at commit 8792f56: SIGNOFF PASS, 26 checks passed, figures in
-`runs/signoff.csv`. The top's routed figures come from four routed
-databases: the first, run top-route-second (flow of commit 34bf816, RTL of
-6aa82d6), with sign-off's whole run on it (run top-signoff-full, signoff
-1.6d) and the project's flat timing on sign-off's extracted parasitics;
-and the second, run top-route-third (flow of 34497df: the denser grid of
-run top-grid-place and the tree of runs top-tree-axi and top-ladder),
-with sign-off runs of its layout and timing groups (`--only`, signoff
-1.6d) and the project's flat timing on their parasitics. The newest
-figures come from the routed top of run top-route-fourth (flow of
-b7277c4: slew and setup repair on the global routes), with sign-off runs
-of its layout and timing groups, and from the hold ECO on it, run
-top-eco-first (flow of 5f60fe8, `make eco-top`), with sign-off runs of
-its timing groups and lvs, and the project's flat timing and target
-scripts on its sign-off outputs, and a whole sign-off run of that
-database (run top-signoff-eco, `--record`, at commit 5e8a69e). Run
-top-place-west (flow of 1108f2a) placed and globally routed the top
-again with the west end zone spread, and run top-route-west routed it in
-detail (two passes) and wrote its GDS; its hold ECO (6,144 delay cells
-for hold at FF of -109.3 ps before it) was routing at this commit, and
-sign-off has not read it.
+`runs/`.
+
+* Tile: the whole sign-off run of the tile built again from an empty
+  build folder in this session, run tile-signoff-rebuild (commit c1664dc,
+  tile RTL of 725d984, signoff 1.6d): SIGNOFF PASS, 26 checks, figures
+  recorded in `runs/signoff.csv`. They equal those of run tile-rebuild of
+  the session before, so the tile flow repeats from the committed files.
+  The older signed-off tile (run tile-signoff-eco, setup +4.7 ps) is no
+  longer the recorded one.
+* Top, routed and signed off: the routed databases of earlier sessions,
+  with the RTL of 6aa82d6: run top-route-second (flow of 34bf816) with
+  sign-off's whole run on it (run top-signoff-full); run top-route-third
+  (flow of 34497df) and run top-route-fourth (flow of b7277c4) with
+  sign-off runs of their layout and timing groups; the hold ECO on the
+  latter, run top-eco-first (flow of 5f60fe8), with a whole recorded
+  sign-off run (run top-signoff-eco, at commit 5e8a69e); and run
+  top-route-west (flow of 1108f2a), routed in detail but not signed off.
+  Those databases lay in a build folder that this session did not get
+  back.
+* Top, this session: the top built again on the rebuilt tile with the
+  flow of commit d3426e3 (run top-rebuild), through the tree stage and
+  global routing; not yet routed in detail or signed off. Before it, the
+  trials of run top-tree-insertion on an early placed top, and the
+  flip-flop polarity trial of run top-size-polarity.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| tile setup, SS, 5% OCV, 27 ps uncertainty | 891 ps, slack >= 0 | +4.7 ps routed and extracted (func), +5.47 ns (shift) | tile-signoff-eco |
-| tile hold, FF, 8 ps uncertainty | slack >= 0 | +5.4 ps (func and shift) | tile-signoff-eco |
-| top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views | top-place-real, 03bcc5b |
+| tile setup, SS, 5% OCV, 27 ps uncertainty | 891 ps, slack >= 0 | +1.1 ps routed and extracted (func), +5.48 ns (shift) | tile-signoff-rebuild |
+| tile hold, FF, 8 ps uncertainty | slack >= 0 | +5.8 ps (func and shift) | tile-signoff-rebuild |
+| top setup, placed, SS, ideal clock | within about 5% (-45 ps) | 0.0 ps on the routed tile's views; -1.0 ps on the rebuilt tile's views | top-place-real, 03bcc5b; top-rebuild, 15a4086 |
 | top setup and hold after the tree | . | setup -0.2 ps, hold -76.6 ps after 12,816 hold buffers (placement parasitics, both corners) | top-cts-real, 8792f56 |
 | top clock tree | tiles balanced against their insertion | top registers 829 to 889 ps (SS); tile registers -11.7 to +6.9 ps from the top's free registers; SRAM clocks 29 to 67 ps (FF) and 55 to 126 ps (SS) ahead of their earliest driving register | top-cts-real, 8792f56 |
 | top clock tree and hold, new tree on the old grid (tree stage and global route; not routed) | . | tree stage (placement parasitics, both corners): setup -12.6 ps, hold -61.8 ps after 9,453 HB delay cells; 2,696 BUFx12 (4,055 in the routed top's tree); flat timing on the router's estimate: hold -68.4 ps at 1,786 endpoints (FF; the routed top's tree gave -134.1 ps at 4,098), setup -109.2 ps at 243 (SS; -107.0 ps at 265), skew 191.5 ps (FF) and 265.6 ps (SS); no overflow | top-cts-gates (run f), top-grt-gates, flow of c32c461 |
@@ -82,7 +83,10 @@ sign-off has not read it.
 | top sign-off, whole run on the routed top after the ECO | . | SIGNOFF OPEN: 22 checks pass (design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, ir, sdc, constrained, exceptions and others); open: size (55,857 cells), routing (7,085 violations, 3,157 in the west window), drc (702 markers of 13 rules that stock blocks do not break, on 586 of 2,926 windows; 389 in the west end zone), lvs (807 shorts), slack (setup -52.1 ps at 12 endpoints, func SS; hold -41.4 ps at 272, func FF; -55.7 ps at 139, shift SS), clocks (139 clock pins over 60 ps at TT; port registers pass, 42.2 ps from the mean at FF against 44.55), electrical (155 pins over the slew limit); ir 1.479%, power 288.2 mW | top-signoff-eco on the routed top of top-eco-first (signoff 1.6d, 3 h 17 min on 8 jobs) |
 | top detailed routing on that placement | . | two passes of the router in 2 h 19 min on 12 threads: 3,838 markers (5,783 on the old placement), 764 of them in the old window (3,008), 1,857 in the west end zone (3,914), 1,981 in the spine (1,868); shorts 445 (849); not signed off | top-route-west (`scripts/marker_count.py`) |
 | top placement with the west end zone spread (flow of 1108f2a) | . | placed setup +1.6 ps (SS); in the window x < 60 um, y 240 to 280 um, 24,728 cell pins against 39,411, the curvature table over 68 bins of 10 um against 44, its hottest bin 1,513 pins against 2,151; global route without overflow, 1,601,479 um; on its estimate, clk setup +14.3 ps (SS), hold -108.0 ps (FF, a cluster port register) | top-place-west (`scripts/west_zone.tcl`) |
-| tile from an empty build folder | . | `make tile` in a folder of its own, then a whole sign-off run of it: SIGNOFF PASS, 27 checks, setup +1.1 ps (SS), hold +5.8 ps (FF); synthesis and LEF byte-identical to the signed-off tile's, router 0 violations; netlist, GDS and timing views differ in detail from those of run tile-signoff-eco | tile-rebuild (signoff 1.6d, not recorded) |
+| tile from an empty build folder | . | `make tile` from an empty folder, twice (the session before and this one) with the same figures; whole sign-off run: SIGNOFF PASS, 26 checks, setup +1.1 ps (SS), hold +5.8 ps (FF), router 0 violations, wire 212,483 um; recorded in `runs/signoff.csv` | tile-rebuild; tile-signoff-rebuild, c1664dc (signoff 1.6d) |
+| top rebuilt on that tile (flow of d3426e3) | . | placed setup -1.0 ps (SS, ideal clock); tree stage: mean late register arrival 843.7 ps (SS) and 552.5 ps (FF), 519 balancer delay buffers removed, 8 at the register root, 1,693 branch trim buffers, tile registers -11.7 to +8.3 ps from the free registers; global route without overflow, 1,596,628 um; on its estimate, one corner a session: setup +6.7 ps (SS), hold -99.6 ps (FF, a scan input; track inputs -38.6 ps); detailed routing started, not finished at this commit | top-rebuild (`scripts/port_clock.tcl`) |
+| top clock insertion, tree-stage trials (S11) | . | on an early placed top: the flow's tree 965.0 ps mean late register arrival at SS; without the balancer's delay buffers and with the registers waiting at the register root 868.2 ps, setup -2.8 ps and hold -70.2 ps after the tree stage (flow's tree -4.7 and -74.5 ps), taken into the flow; SLVT tree buffers, tiles fed from the trunk and the tree builder's options no better | top-tree-insertion, d3426e3 |
+| top cell ceiling, trial | 54,000 logic cells | flip-flops storing the complement: 53,685 cells (size passes), but sign-off's rtl check fails (2,283 registers differ), so not taken | top-size-polarity, 8e23f3c |
 | top sign-off, whole run | . | SIGNOFF FAIL: 21 checks pass (among them design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained, exceptions); drc fails with 1,461 markers of 15 rules that stock blocks do not break, 80% in the west end zone; record failed for want of the top's row in `runs/signoff.csv`, which a later `--record` run on the same routed top has since written (12 figures, commit c3df1d5); size, routing, lvs, slack, electrical, clocks and ir fail as in `signoff/pending`: router's 14,460 markers, 278 shorts, setup -68.6 ps at 172 endpoints (func, SS), hold -98.1 ps at 3,769 (func, FF), 190 pins over the slew limit, port register skew 70.9 ps (limit 44.55), drop 2.076% | top-signoff-full on the routed top of top-route-second (flow 34bf816) |
 | top output setup in shift | slack >= 0 | passes with the shift constraints' reset-to-output bound corrected (was -1.35 ns at 40 outputs, `rst_n` to `res_valid[*]`); the slack check otherwise unchanged (34 of 42 items pass) | `signoff run --only slack`, top-slack-sdc, on the routed top of top-route-second |
 | top power | . | 288.49 mW on the workload at TT, each tile counted at its own 9.888 mW | `signoff run --only power,ir`, top-power-ir, on the routed top of top-route-second |
@@ -92,14 +96,14 @@ sign-off has not read it.
 | bank read to comparator input | at most 4 cycles | 3 cycles by register count | RTL (not visible at the ports) |
 | tile result port to output port | at most 5 cycles | 5 cycles by register count | RTL, cf57c66 (not visible at the ports) |
 | tile utilization | 58% | 57.8% placed, 62.7% final | `make check-targets` |
-| tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-eco |
+| tile outline | about 1:2, short side to the spine | 69.228 x 137.970 um, pins on the bottom edge on M5 | tile-signoff-rebuild |
 | top outline | about 2:1 | 768.096 x 379.890 um (2.02), channels 10.26 um | `make check-top-floorplan`, top-place-real |
 | SLVT share | at most 28% of cells | tile 17.4% (final), top 8.1% (final, after the ECO), 16.5% over all levels | `make check-targets`, top-eco-first |
-| tile IR drop | 1% | 0.19% (VDD) | tile-signoff-eco |
-| tile DRC, LVS | no error beyond a stock block's | 0 deck violations, 0 router markers; LVS passes | tile-signoff-eco |
-| tile clock | . | latency 258 ps, skew 62 ps, port register skew 35.6 ps (limit 44.6), slew 32 ps | tile-signoff-eco |
-| tile power | . | 9.89 mW on the workload at TT | tile-signoff-eco |
-| tile cells | plan 26,000, ceiling 52,000 x 1.5 | 39,370 synthesized (36,919 logic) at 12 rows | tile-signoff-eco |
+| tile IR drop | 1% | 0.19% (VDD) | tile-signoff-rebuild |
+| tile DRC, LVS | no error beyond a stock block's | 0 deck violations, 0 router markers; LVS passes | tile-signoff-rebuild |
+| tile clock | . | latency 258 ps, skew 60 ps, port register skew 35.3 ps (limit 44.6), slew 32 ps | tile-signoff-rebuild |
+| tile power | . | 9.89 mW on the workload at TT | tile-signoff-rebuild |
+| tile cells | plan 26,000, ceiling 52,000 x 1.5 | 39,370 synthesized (36,919 logic) at 12 rows | tile-signoff-rebuild |
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
@@ -130,7 +134,9 @@ Closed:
   banks, frozen;
 * the tile through routing, the scan_out port buffer ECO, GDS, views at
   three corners (one corner a session) and a whole sign-off run that
-  ends SIGNOFF PASS (run tile-signoff-eco);
+  ends SIGNOFF PASS, built from an empty build folder by `make tile` and
+  recorded (run tile-signoff-rebuild, the same figures as run
+  tile-rebuild);
 * the top's floorplan, power grid, placement with setup repair, eight
   scan chains stitched through its own flops, and its clock tree with the
   tiles balanced against their insertion delay and the SRAM clocks planned
@@ -159,6 +165,14 @@ Closed:
 
 Open:
 
+* The top of the present flow is not routed or signed off. Built again
+  this session on the rebuilt tile (run top-rebuild), it is placed,
+  tree-built and globally routed; its detailed routing was started at
+  08:53 and had not ended at this commit, and its hold ECO (now with SLVT
+  delay cells) and sign-off have not run. The top's sign-off figures in
+  this README and in `runs/signoff.csv` are those of the routed top of
+  earlier sessions (run top-signoff-eco, flow of 5f60fe8), whose build
+  folder is gone.
 * The top's routing is not clean. On the flow of b7277c4 (repair on the
   global routes), two passes of the router took 2 h 26 min on 12 threads
   and left 5,783 markers, 65% of them west of x = 60 um (5,745 in run
@@ -218,22 +232,30 @@ Open:
   as the register tree's wire share; run top-place-west corrects that. On
   that run's tree, about 700 of the 882 ps to a free register at SS are
   unshared: 268 ps of the balancer's delay buffers and 391 ps of eight
-  BUFx12 levels driving 20 to 70 fF each. A shorter insertion is the fix
-  still to be made (review finding S11).
+  BUFx12 levels driving 20 to 70 fF each (review finding S11). The tree
+  builder's latency balancer put those delay buffers there and then left
+  the tiles 82 to 171 ps early, which the branch trim mended with more
+  buffers at the tile pins. The flow now removes the balancer's buffers
+  after the tree and lets the free registers wait for the latest tile at
+  the register tree's root: on an early placed top the mean register
+  arrival at SS fell from 965 to 868 ps with the tree stage's setup and
+  hold no worse; SLVT tree buffers, tiles fed from the trunk, and the
+  tree builder's own options did no better (run top-tree-insertion). On
+  the top of this session (run top-rebuild) the track input registers
+  still miss hold by 61 ps at FF at the tree stage, since their late
+  clock edge lies 65 to 80 ps after the reference register's early one;
+  the ECO's delay cells now include SLVT ones, which spend 16% less
+  setup at SS for each ps of hold at FF, but no ECO has run with them.
 * The top's detailed routing has to finish within one session: the router
   stops with DRT-1231 when it is run again on a routed database with
   markers left, also after an incremental global route (tried on the
   tile, run top-route-third). The ECO's router, on a database with new
   and changed nets, did not stop so (run top-eco-first).
 * `make signoff` (`flow/release.mk`) has not been run end to end. Its
-  tile half, `make tile`, ran from an empty folder (run tile-rebuild): the
-  tile routed without violations, with timing like that of the signed-off
-  tile but a different netlist and GDS (the signed-off tile's build
-  folder predates the stage stamps and holds several routing and ECO
-  attempts), so a rebuild from a clean checkout
-  gives a new tile and then a new top, not the databases signed off or
-  recorded here; that tile's own whole sign-off run ends SIGNOFF PASS
-  (setup +1.1 ps, hold +5.8 ps). Its
+  tile half, `make tile`, ran from an empty folder twice (runs
+  tile-rebuild and tile-signoff-rebuild) with the same result, and that
+  tile is the recorded one; its top half this session ran through global
+  routing (run top-rebuild). Its
   stages are now stamped by content (`flow/stage.mk`), so a run that a
   session's end stops goes on at the first stage whose stamp does not
   hold; from an empty build folder it takes about three sessions (the
@@ -297,7 +319,12 @@ Open:
   buffer; a delay there is common to every register and moves only the
   mean arrival, from which the port budgets count, not the skew.
 * The top's synthesized netlist is over its cell ceiling
-  (`signoff/pending`).
+  (`signoff/pending`). Letting 1,496 flip-flops store the complement
+  would remove 2,172 inverters and pass the ceiling (53,685 cells), but
+  sign-off's rtl check pairs registers by value and then finds 2,283
+  registers and 188 outputs differing from the RTL, so the flow keeps the
+  netlist as synthesized (run top-size-polarity); a smaller bank
+  controller in the RTL is the step left.
 * The total is 787,067 standard cells (16 tiles of 44,032 and the top's
   82,555 at global route) against the requirements' 434,000, because the
   tile has 39,370 synthesized cells against the plan's 26,000 and the
