@@ -103,7 +103,67 @@ corner a session):
 Setup at SS is met on the global routes' estimate (+6.7 ps; run
 top-place-west read +14.3 ps on its own), and hold at FF misses by
 99.6 ps (-108.0 ps there). Hold is mended after routing by the ECO stage
-(``make eco-top``), which has not run on this top.
+(``make eco-top``), which has not run on this top. The track input
+registers miss hold by more at SS (-89.3 ps) than at FF (-38.6 ps): at
+SS the 5% derates on about 840 ps of insertion put the track register's
+late edge 105 ps after the reference register's early one (889.2 against
+779.7 ps), at FF 75 ps (593.9 against 518.6 ps). The ECO reads hold at
+the fast corner only, and a delay cell gives about 1.9 times at SS what it
+gives at FF, so a track input mended at FF by 40 ps gains about 75 ps at
+SS and would still miss there by about 15 ps.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``scripts/flat_timing.tcl`` (func, slow corner) on the global-route
+netlist and its slow wire estimate with the sign-off extraction of the
+rebuilt tile in each of the 16 copies (9 minutes):
+
+.. code-block:: text
+
+   setup         -37.1 ps at 150 endpoints
+   hold          -112.1 ps at 711 endpoints
+   boundary      worst setup -32.5 ps (into tile 0), worst hold -32.4 ps (out of tile 8)
+   top registers 835.9 to 1033.9 ps, SRAMs 691.2 to 871.1 ps, tile registers 845.0 to 991.1 ps
+   skew 342.7 ps, earliest g_bank[0].u_bank.u_sram/clk (691.2), latest u_curv_table.table_entry[0][614]
+
+The skew across the hierarchy (limit 100 ps) is larger than on the
+global routes of run top-grt-gates (265.6 ps at SS): banks 0 and 15 take
+their clock from a net that leads their earliest driving register by
+167 and 143 ps at SS (93.5 and 73.2 ps at FF), since no tap within reach
+arrives between; without the SRAMs the spread is 198 ps, over the top's
+registers alone.
+
+ECO with hold at the slow corner
+--------------------------------
+
+Because of the track inputs, the ECO stage now also reads hold at the
+slow corner: ``flow/top/eco_extract.tcl`` lists the endpoints under the
+hold margin there (``hold_slack.txt``), and ``flow/top/eco.tcl`` sizes
+each delay for the larger of the two needs, a delay cell counting 1.45
+times its fast-corner delay at the slow corner (its Liberty ratio of 1.56
+to 1.89 under the early derate, taken low), and visits the endpoints that
+miss hold at the slow corner alone. The two scripts ran on a copy of
+this stage's database with the global routes' wire estimate in place of
+the extraction (a test copy of ``eco_extract.tcl`` that copies
+``5_1_grt_slow.spef`` instead of extracting; the router was not run):
+
+.. code-block:: text
+
+   [INFO FLW-1006] 954 endpoints under 5.0 ps of hold slack at the slow corner listed.
+   [INFO FLW-0994] Extracted timing of the routed top at the fast corner before the ECO:
+   worst slack min -99.60
+   [INFO FLW-0997] Round 1: 2962 endpoints under 5.0 ps of hold slack at the fast corner, 8 more at the slow corner, 2725 delay cells added.
+   [INFO FLW-0997] Round 6: 280 endpoints under 5.0 ps of hold slack at the fast corner, 0 more at the slow corner, 0 delay cells added.
+   [INFO FLW-0998] 3836 delay cells added; 280 endpoints left; worst hold slack -46.91153 ps before legalization.
+   u_track_ingress.input_word[189]$_DFF_P_/D needs 51.9 ps, setup affords 12.5 ps at the slow corner
+
+The endpoints left are the track input registers. On that register's
+port path, read alone at SS on the same estimate, setup has 64.1 ps and
+hold misses by 46.3 ps (a tree-stage HB4 already on the path): their sum,
+about 18 ps, is all that a delay can share out, and the clock offset of
+the register moves both alike. Only a shorter unshared insertion widens
+that window (review finding S11).
 
 Detailed routing (``make gds-top``, 12 threads, two passes) started at
 08:53 on this database.

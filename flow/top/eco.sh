@@ -6,9 +6,10 @@
 # ECO_DRT_END_ITER, FLOW_HOME, TILE_VIEWS (the scripts say what each is).
 #
 # 1. flow/top/eco_extract.tcl extracts the routed wires and lists setup slack
-#    at the slow corner.
+#    and hold misses at the slow corner.
 # 2. flow/top/eco.tcl adds delay cells where hold misses at the fast corner
-#    and routes the changed nets globally (one corner a session).
+#    or at the slow one, and routes the changed nets globally (one corner a
+#    session).
 # 3. flow/top/eco_route.tcl runs the router. Should it stop with DRT-1231 (a
 #    pin without an access point, on a net that the ECO did not touch), the
 #    pins that it names are listed and the router runs again with those

@@ -3,8 +3,9 @@
 # =============================================================================
 # openroad -threads N -exit flow/top/eco.tcl, with
 #   ECO_IN           routed database (the router's output, before fill)
-#   ECO_DIR          folder of this stage: extracted.spef and setup_slack.txt
-#                    from flow/top/eco_extract.tcl, and this session's files
+#   ECO_DIR          folder of this stage: extracted.spef, setup_slack.txt
+#                    and hold_slack.txt from flow/top/eco_extract.tcl, and
+#                    this session's files
 #   ECO_SDC          functional constraints of the top
 #   FLOW_HOME, TILE_VIEWS
 #
@@ -17,7 +18,10 @@
 # -HOLD_MARGIN_PS gets delay cells (HB1 to HB4) in front of its pin, one a
 # round, as long as the setup slack that the slow session listed for it
 # affords their delay at the slow corner (about twice the fast one) with
-# SETUP_GUARD_PS left. Endpoints that cannot afford it are listed and left.
+# SETUP_GUARD_PS left. An endpoint that the slow session lists as missing
+# hold there gets enough for that corner too, and such endpoints are
+# visited even where the fast corner meets hold (run top-rebuild).
+# Endpoints that cannot afford it are listed and left.
 #
 # Only the new cells are legalized: every other cell is held in place. The
 # nets whose loads moved lose their wires, and the global router (in its
@@ -28,13 +32,17 @@ source [file dirname [info script]]/eco_common.tcl
 
 eco_require ECO_IN ECO_DIR ECO_SDC FLOW_HOME TILE_VIEWS
 set dir $::env(ECO_DIR)
-foreach file {extracted.spef setup_slack.txt} {
+foreach file {extracted.spef setup_slack.txt hold_slack.txt} {
   if {![file readable $dir/$file]} {
     utl::error FLW 993 "$dir/$file cannot be read: run flow/top/eco_extract.tcl first."
   }
 }
 
-set hold_margin_ps 5.0
+set hold_margin_ps $::eco_hold_margin_ps
+# A delay cell gives hold at the slow corner about this many times what it
+# gives at the fast one: the Liberty ratios of the cells below (1.56 to
+# 1.89) under the early derate of 0.95, taken low.
+set slow_gain 1.45
 set setup_guard_ps 25.0
 set rounds 6
 # Each delay cell with its delay at the fast corner under a light load and
@@ -94,6 +102,19 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Hold slack at the slow corner of the endpoints that miss it there
+set slow_hold [dict create]
+set file [open $dir/hold_slack.txt]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line]} continue
+  if {[llength $line] != 2} {
+    utl::error FLW 1007 "Unreadable line in hold_slack.txt: $line"
+  }
+  dict set slow_hold [lindex $line 0] [lindex $line 1]
+}
+close $file
+utl::info FLW 1008 "[dict size $slow_hold] endpoints miss hold at the slow corner before the ECO."
+
 # -----------------------------------------------------------------------------
 # Global routes for the nets that change
 # -----------------------------------------------------------------------------
@@ -110,21 +131,51 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set added 0
 set spent [dict create]
+set gained [dict create]
 set touched [dict create]
 set unmendable [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $hold_margin_ps]
-  set inserted 0
+  # Endpoints that miss hold at the fast corner, with their slack there,
+  # then those that miss it only at the slow corner, as far as the delay
+  # already added (gained, slow-corner ps of hold) leaves them short.
+  set todo {}
+  set seen [dict create]
   foreach path $paths {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
+    dict set seen $name 1
+    lappend todo [list $pin $name [get_property $path slack]]
+  }
+  dict for {name slack} $slow_hold {
+    if {[dict exists $seen $name]} continue
+    set already [expr {[dict exists $gained $name] ? [dict get $gained $name] : 0.0}]
+    if {$slack + $already >= $hold_margin_ps} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      if {[get_ports -quiet $name] eq ""} {
+        utl::error FLW 1009 "Endpoint $name of hold_slack.txt is not in the design."
+      }
+      dict set unmendable $name "output port"
+      continue
+    }
+    lappend todo [list $pin $name $hold_margin_ps]
+  }
+  set inserted 0
+  foreach entry $todo {
+    lassign $entry pin name slack
     if {[get_property $pin is_port]} {
       dict set unmendable $name "output port"
       continue
     }
-    set slack [get_property $path slack]
     set need [expr {$hold_margin_ps - $slack}]
+    if {[dict exists $slow_hold $name]} {
+      set already [expr {[dict exists $gained $name] ? [dict get $gained $name] : 0.0}]
+      set slow_need [expr {($hold_margin_ps - [dict get $slow_hold $name] - $already) / $slow_gain}]
+      set need [expr {max($need, $slow_need)}]
+    }
+    if {$need <= 0} continue
     set budget [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
                       - $setup_guard_ps - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
     set choice [choose_delay_cell $delay_cells $need $budget]
@@ -147,9 +198,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
       -location [list $x $y] -buffer_name $instance -net_name ${instance}_net
     set before [expr {[dict exists $spent $name] ? [dict get $spent $name] : 0.0}]
     dict set spent $name [expr {$before + $cost}]
+    dict set gained $name [expr {([dict exists $gained $name] ? [dict get $gained $name] : 0.0) + $delay * $slow_gain}]
     incr inserted
   }
-  utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack, $inserted delay cells added."
+  utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack at the fast corner, [expr {[llength $todo] - [llength $paths]}] more at the slow corner, $inserted delay cells added."
   if {$inserted == 0} break
 }
 set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]

@@ -6,6 +6,8 @@ source [file dirname [info script]]/../../scripts/asap7_sta.tcl
 
 # Endpoints with less setup slack than this are listed by the slow session.
 set ::eco_setup_list_ps 400.0
+# Hold slack that the ECO leaves at least, at both corners.
+set ::eco_hold_margin_ps 5.0
 
 proc eco_require {args} {
   foreach name $args {

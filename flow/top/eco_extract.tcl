@@ -11,7 +11,10 @@
 # the routed wires once, writes ECO_DIR/extracted.spef, and lists the setup
 # slack at the slow corner of every endpoint with less than SETUP_LIST_PS of
 # it in ECO_DIR/setup_slack.txt, so that the hold ECO, which loads the fast
-# corner alone, knows how much delay each endpoint affords. One corner a
+# corner alone, knows how much delay each endpoint affords. It also lists
+# the endpoints that miss hold at the slow corner in ECO_DIR/hold_slack.txt:
+# at a port path the derates on the tree's insertion can make hold worse at
+# the slow corner than at the fast one (run top-rebuild). One corner a
 # session: with both loaded, the generated axi_clk takes the slow corner's
 # latency at the fast corner too (flow/top/cts_repair.tcl).
 
@@ -53,3 +56,17 @@ foreach path $paths {
 }
 close $out
 utl::info FLW 991 "$count endpoints under $::eco_setup_list_ps ps of setup slack listed."
+
+# Endpoints under the hold margin of the ECO at the slow corner
+set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max $::eco_hold_margin_ps]
+set out [open $dir/hold_slack.txt w]
+puts $out "# hold slack (ps) at the slow corner, extracted, endpoints under $::eco_hold_margin_ps ps"
+set count 0
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  puts $out "[get_full_name $pin] [format %.2f [get_property $path slack]]"
+  incr count
+}
+close $out
+utl::info FLW 1006 "$count endpoints under $::eco_hold_margin_ps ps of hold slack at the slow corner listed."
