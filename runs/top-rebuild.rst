@@ -127,8 +127,13 @@ rebuilt tile in each of the 16 copies (9 minutes):
    top registers 835.9 to 1033.9 ps, SRAMs 691.2 to 871.1 ps, tile registers 845.0 to 991.1 ps
    skew 342.7 ps, earliest g_bank[0].u_bank.u_sram/clk (691.2), latest u_curv_table.table_entry[0][614]
 
+At the fast corner (same inputs, fast estimate): setup +102.3 ps, hold
+-99.6 ps at 2,540 endpoints, worst hold across a boundary -39.1 ps (into
+tile 4), top registers 544.0 to 690.2 ps, SRAMs 465.0 to 592.3 ps, skew
+225.2 ps (earliest again bank 0's SRAM).
+
 The skew across the hierarchy (limit 100 ps) is larger than on the
-global routes of run top-grt-gates (265.6 ps at SS): banks 0 and 15 take
+global routes of run top-grt-gates (265.6 ps at SS, 191.5 ps at FF): banks 0 and 15 take
 their clock from a net that leads their earliest driving register by
 167 and 143 ps at SS (93.5 and 73.2 ps at FF), since no tap within reach
 arrives between; without the SRAMs the spread is 198 ps, over the top's

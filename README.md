@@ -107,7 +107,7 @@ run that measured it. Runs are listed in `runs/runs.csv` and recorded in
 | top cells | plan 18,000, ceiling 36,000 x 1.5 = 54,000 | 55,857 logic cells (miss, pending) | `signoff run --only size`, 6aa82d6 |
 | coverage | 90% of lines and branches | top 100% and 99.75%, tile 100% and 100% | `make ci`, b37cc09 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 | `make ci`, b37cc09 |
-| skew across the hierarchy | at most 100 ps | miss: 167.4 ps at FF and 288.4 ps at SS over every register and SRAM clock pin on the routed top after the ECO (earliest `g_bank[3].u_bank.u_sram/clk`, SRAM clocks planned early); 165.4 and 284.0 ps on the routed top of run top-route-third; by `scripts/flat_timing.tcl` on sign-off's extracted parasitics and the signed-off tile | top-eco-first; top-route-third |
+| skew across the hierarchy | at most 100 ps | miss: 167.4 ps at FF and 288.4 ps at SS over every register and SRAM clock pin on the routed top after the ECO (earliest `g_bank[3].u_bank.u_sram/clk`, SRAM clocks planned early); 165.4 and 284.0 ps on the routed top of run top-route-third; by `scripts/flat_timing.tcl` on sign-off's extracted parasitics and the signed-off tile; on the global routes of run top-rebuild (new tree, not routed): 342.7 ps at SS and 225.2 ps at FF, banks 0 and 15 clocked 167 and 143 ps ahead of their earliest driver at SS, top registers alone 198 ps | top-eco-first; top-route-third; top-rebuild |
 | flat timing across the hierarchy | slack >= 0 | routed top after the ECO: func SS setup -76.0 ps at 180 endpoints (worst a concentrator register into tile 6's left port register), hold +7.3 ps, worst across a tile boundary setup -27.3 ps; func FF setup +80.4 ps, hold -26.1 ps at 277, boundary hold -11.0 ps; shift: setup +3217.8 ps (SS) and +3456.5 ps (FF), hold -32.5 ps at 33 (SS) and -32.0 ps at 287 (FF). Routed top of run top-route-third (no repair after the tree, no ECO): func SS setup -227.5 ps at 372, func FF hold -71.9 ps at 1,589 | top-eco-first; top-route-third |
 
 ## RTL freeze
