@@ -170,5 +170,40 @@ about 18 ps, is all that a delay can share out, and the clock offset of
 the register moves both alike. Only a shorter unshared insertion widens
 that window (review finding S11).
 
-Detailed routing (``make gds-top``, 12 threads, two passes) started at
-08:53 on this database.
+Detailed routing
+----------------
+
+``make gds-top``: the router on 12 threads, two passes, from 08:53; the
+first pass beside a CI trial and the flat timing runs. Fill, final
+database and GDS with the tile's GDS merged followed (stamp at 10:07).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28644.
+   [INFO DRT-0267] cpu time = 05:36:08, elapsed time = 00:30:41, memory = 19483.65 (MB), peak = 23357.30 (MB)
+   [INFO DRT-0199]   Number of violations = 3659.
+   [INFO DRT-0267] cpu time = 10:22:06, elapsed time = 00:59:46, memory = 19483.75 (MB), peak = 23357.30 (MB)
+
+``scripts/marker_count.py`` on the router's report, against run
+top-route-west (same placement flow, older tree and tile):
+
+.. code-block:: text
+
+                                       top-route-west   this run
+   markers after two passes            3,838            3,659
+   shorts                              445              381
+   end-of-line keep-outs               1,321            1,224
+   window x < 60 um, y 240 to 280 um   764              809 (22%)
+   west end zone, x < 69.28 um         1,857            1,743 (48%)
+   spine, x > 69.28 um, y 130 to 250   1,981            1,916 (52%)
+   layers                              M2 1,693, M3 1,179, M4 464   M2 1,642, M3 1,111, M4 438
+
+``doc/images/ptt_top_markers_rebuild.png`` (``scripts/marker_picture.tcl``
+on the global route's database with this report) shows them: a cluster
+in the west end zone at the spine's height and a band along the spine
+between the banks, as before (review finding S10). The router took an
+hour for both passes here, against 2 h 19 min in run top-route-west,
+which shared the machine with other runs for longer.
+
+The hold ECO (``make eco-top``, with the slow-corner hold and the SLVT
+delay cells) started at 10:08 on this routed top.
