@@ -173,7 +173,8 @@ that window (review finding S11).
 Detailed routing
 ----------------
 
-``make gds-top``: the router on 12 threads, two passes, from 08:53; the
+``make gds-top`` (row top-route-rebuild of ``runs/runs.csv``): the router
+on 12 threads, two passes, from 08:53; the
 first pass beside a CI trial and the flat timing runs. Fill, final
 database and GDS with the tile's GDS merged followed (stamp at 10:07).
 
