@@ -206,5 +206,32 @@ between the banks, as before (review finding S10). The router took an
 hour for both passes here, against 2 h 19 min in run top-route-west,
 which shared the machine with other runs for longer.
 
-The hold ECO (``make eco-top``, with the slow-corner hold and the SLVT
-delay cells) started at 10:08 on this routed top.
+Hold ECO
+--------
+
+``make eco-top`` from 10:08, with the slow-corner hold and the SLVT delay
+cells of this session. On the extracted routed top, before the ECO:
+
+.. code-block:: text
+
+   [INFO FLW-0990] Extracted timing of the routed top at the slow corner before the ECO:
+   worst slack max -24.02
+   tns max -85.05
+   [INFO FLW-1006] 799 endpoints under 5.0 ps of hold slack at the slow corner listed.
+   [INFO FLW-0994] Extracted timing of the routed top at the fast corner before the ECO:
+   worst slack min -81.64
+   tns min -49668.02
+   [INFO FLW-0997] Round 1: 2877 endpoints under 5.0 ps of hold slack at the fast corner, 19 more at the slow corner, 2656 delay cells added.
+   [INFO FLW-0997] Round 6: 266 endpoints under 5.0 ps of hold slack at the fast corner, 0 more at the slow corner, 0 delay cells added.
+   [INFO FLW-0998] 3731 delay cells added; 266 endpoints left; worst hold slack -45.443649 ps before legalization.
+   [INFO FLW-0999] 3324 nets routed again besides the new ones.
+
+Against the ECO on run top-route-west (older tree and tile, RVT delay
+cells, fast corner alone): setup at SS before the ECO -24.0 ps against
+-52.8 ps, hold at FF -81.6 ps (total -49.7 ns) against -109.3 ps (-65.6
+ns), 3,731 delay cells against 6,144 (952 RVT HB4 and HB3, 2,779 SLVT
+HB1 to HB4), 266 endpoints left against 299. Of the endpoints left, 256
+are the track input registers and 4 more the track valid inputs, whose
+setup at SS affords less than their hold needs.
+
+The ECO's router pass followed.
