@@ -234,4 +234,19 @@ HB1 to HB4), 266 endpoints left against 299. Of the endpoints left, 256
 are the track input registers and 4 more the track valid inputs, whose
 setup at SS affords less than their hold needs.
 
-The ECO's router pass followed.
+The ECO's router pass (one pass on 12 threads, 27 minutes), fill, final
+database and GDS followed; the stage's stamp was written at 10:48.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8704.
+   markers 8704: end-of-line keep-outs 2,819, shorts 2,534, metal spacing 1,772
+   window x < 60 um, y 240 to 280 um   1,041
+   west end zone, x < 69.28 um         2,264
+   spine, x > 69.28 um, y 130 to 250   6,412
+
+One pass leaves the changed nets' conflicts, as in run top-eco-first
+(8,003 markers, 807 shorts in sign-off's lvs there): three quarters of
+them now lie in the spine, where most of the delay cells went. More
+router passes in the ECO stage (``TOP_ECO_END_ITER``) are the next step;
+they were not run.
