@@ -250,3 +250,43 @@ One pass leaves the changed nets' conflicts, as in run top-eco-first
 them now lie in the spine, where most of the delay cells went. More
 router passes in the ECO stage (``TOP_ECO_END_ITER``) are the next step;
 they were not run.
+
+Sign-off groups on the routed top after the ECO
+-----------------------------------------------
+
+``signoff run signoff/ptt_top.toml --only slack,clocks,electrical,lvs -j
+8 --out build/signoff/ptt_top_rebuild`` (signoff 1.6d) on
+``build/ptt_top/eco/final.*``, at commit 022aba5. The failing items, each
+also on the pending list with the figures of run top-signoff-eco:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 467 s
+         fail slew/func/SS: 21 pins over; worst wire11147/A 0.4239 ns (at most 0.32)
+         fail slew/func/TT: 5 pins over;  fail slew/func/FF: 5 pins over
+   OPEN  slack        35 of 42 items passed, 468 s
+         fail setup/func/SS: -0.037499 ns, g_half[0].u_concentrator.out_end[0] to u_east.out_data[29]; 13 of 39143 endpoints miss
+         fail hold/func/SS: -0.020946 ns, trk_data[113] to u_track_ingress.input_word[113]; 163 of 39141 endpoints miss
+         fail hold/func/TT: -0.038947 ns, the same path; 227 endpoints miss
+         fail hold/func/FF: -0.045506 ns, the same path; 262 endpoints miss
+         fail hold/shift/SS, TT, FF: -0.021446, -0.039172, -0.045892 ns, the same path; 165, 230, 265 endpoints miss
+   OPEN  lvs          6 of 7 items passed, 766 s
+         fail shorts: 946 shorts: VDD to VSS to _00178_ to _00180_, _18052_ to clu_data[465], ...
+
+Against run top-signoff-eco (routed top of the older flow after its ECO):
+
+.. code-block:: text
+
+                                    top-signoff-eco         this run
+   setup, func SS                   -52.1 ps at 12          -37.5 ps at 13 (an inner path)
+   hold, func FF / TT / SS          -41.4 / -30.5 / -15.4   -45.5 / -38.9 / -20.9 ps
+   endpoints missing hold, FF       272                     262
+   hold, shift, worst               -55.7 ps (SS)           -45.9 ps (FF)
+   pins over the slew limit, SS     155                     21
+   lvs shorts                       807                     946
+
+Setup improved by 14.6 ps and no longer misses at a port; slew misses
+fell from 155 to 21 pins (the margin of 20% on the global routes). Hold
+is about as before, the worst endpoints being the track inputs of review
+finding S11; the shorts are those of the ECO's single router pass. The
+clocks check had not ended when this was written.
