@@ -81,11 +81,15 @@ named by their plusargs, as in ``design.json``.
                    hours a pass and left 43,254 markers after    all, was 4,055); a gate of at most eight       top-tree-axi (first pass at
                    its first: the west end zone packs 208        registers takes the x4 gate, one of nine to    40%: 12,142 markers against
                    BUFx12 and 96 clock gates of the curvature    sixteen the ICGx8DC: the two densest west      17,835); top-route-third:
-                   table into 200 um2, since every gated net     bins fell from 74% to 66% and 62%; the         5,745 markers after two
-                   gets a three-buffer tree of its own; later,   west end zone is held at 60% of the target     passes (14,460 before), 66%
-                   the table's read multiplexer itself (select   density for global placement                   west of 60 um; top-route-west:
-                   buffers of 24 to 51 loads) crowds M2 to M4    (flow/top/global_place_pre.tcl)                3,838 markers (5,783), 764 in
-                                                                                                                the window (3,008): open
+                   table into 200 um2, since every gated net     bins fell from 74% to 66% and 62%; the west    5,745 markers after two passes
+                   gets a three-buffer tree of its own; later,   end zone is held at 60% of the target density  (14,460 before), 66% west of
+                   the table's read multiplexer itself (select   for global placement                           60 um; top-route-west: 3,838
+                   buffers of 24 to 51 loads) crowds M2 to M4    (flow/top/global_place_pre.tcl)                markers (5,783), 764 in the
+                                                                                                                window (3,008): open;
+                                                                                                                top-rebuild: 3,659 markers
+                                                                                                                after two passes, 8,704 after
+                                                                                                                the ECO's one pass, most in
+                                                                                                                the spine: open
    S11   serious   the worst flat hold misses (-134 ps, FF) are  hold repair may use the HB delay cells; the    run top-eco-first: hold at FF
                    scan inputs whose chain neighbour hangs on    scan hops between clk and axi_clk, which the   -73.9 ps at 1,671 endpoints to
                    another branch of the tree; after the hold    flow's repair does not see, get three HB4      -41.4 ps at 272, at SS -90.8
@@ -93,12 +97,12 @@ named by their plusargs, as in ``design.json``.
                    hold at FF, cluster inputs setup at SS        HB cells where setup at SS affords them        one router pass; port paths:
                                                                  (flow/top/eco.tcl). Port paths keep their      open; run top-tree-insertion
                                                                  misses: read one corner a session on the       (tree stage, placement
-                                                                 routed top (run top-place-west), a register's  parasitics)
-                                                                 late and early clock edges lie 99 ps apart at
-                                                                 SS and 66 ps at FF (the 5% derates on 810 and
-                                                                 530 ps of insertion), and a port path runs
-                                                                 from one edge of the reference register to
-                                                                 the other of its own, while the track input
+                                                                 routed top (run top-place-west), a register's  parasitics); run top-rebuild:
+                                                                 late and early clock edges lie 99 ps apart at  sign-off hold at FF -45.5 ps
+                                                                 SS and 66 ps at FF (the 5% derates on 810 and  at 262 endpoints after the
+                                                                 530 ps of insertion), and a port path runs     ECO, the track inputs, whose
+                                                                 from one edge of the reference register to     window at SS is about 18 ps:
+                                                                 the other of its own, while the track input    open
                                                                  registers arrive within -8 and +3 ps of the
                                                                  mean; a hold delay at FF costs 2.2 times as
                                                                  much at SS, and no offset within the clocks
