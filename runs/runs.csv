@@ -46,4 +46,4 @@ top-tree-insertion,2026-12-27,d3426e3 (RTL 6aa82d6; early tile views),ptt_top,tr
 top-rebuild,2026-12-27,d3426e3 (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,placement tree stage and global route,+6.7,,-99.6,0,,,60531,placed -1.0 ps (SS ideal clock); tree stage mean late register arrival SS 843.7 FF 552.5 ps; GRT 1596628 um no overflow; slack on the GRT estimate one corner a session (scripts/port_clock.tcl): setup SS +6.7 hold FF -99.6 (scan in) and track inputs -38.6 at FF -89.3 at SS
 top-route-rebuild,2026-12-27,d3426e3 (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,detailed routing (two passes) fill final database and GDS on the global route of top-rebuild,,,,0,3659,,,router markers 3659 (3838 in top-route-west); window x<60 y240-280: 809; west end zone 1743; spine 1916; shorts 381; 1 h on 12 threads; peak 23.4 GB; not signed off
 top-eco-rebuild,2026-12-27,51d70ba (flow of d3426e3 plus the ECO of 51d70ba; RTL 6aa82d6),ptt_top,hold ECO with one router pass fill final database and GDS on the routed top of top-route-rebuild,-24.0,-85,-81.6,,8704,,,before the ECO setup SS -24.0 hold FF -81.6 (TNS -49.7 ns); 3731 delay cells (2779 SLVT); 266 endpoints left (260 track inputs); router markers 8704 (2534 shorts; 6412 in the spine); 27 min router pass on 12 threads
-top-signoff-rebuild,2026-12-27,022aba5 on the routed top of top-eco-rebuild,ptt_top,sign-off --only slack clocks electrical lvs (signoff 1.6d),-37.5,-166.7,-45.5,,,,,setup func SS -37.5 at 13 (inner path); hold func FF -45.5 at 262 TT -38.9 SS -20.9; shift hold -45.9 (FF); slew 21 pins at SS (155 before); lvs 946 shorts (807 before); clocks not finished when recorded
+top-signoff-rebuild,2026-12-27,022aba5 on the routed top of top-eco-rebuild,ptt_top,sign-off --only slack clocks electrical lvs (signoff 1.6d),-37.5,-166.7,-45.5,,,,,setup func SS -37.5 at 13 (inner path); hold func FF -45.5 at 262 TT -38.9 SS -20.9; shift hold -45.9 (FF); slew 21 pins at SS (155 before); lvs 946 shorts (807 before); clocks: port registers 51.2 ps from the mean at SS (limit 44.55; was 42.2) and 937 clock pins over 60 ps at TT (was 139)

@@ -288,5 +288,29 @@ Against run top-signoff-eco (routed top of the older flow after its ECO):
 Setup improved by 14.6 ps and no longer misses at a port; slew misses
 fell from 155 to 21 pins (the margin of 20% on the global routes). Hold
 is about as before, the worst endpoints being the track inputs of review
-finding S11; the shorts are those of the ECO's single router pass. The
-clocks check had not ended when this was written.
+finding S11; the shorts are those of the ECO's single router pass.
+
+The clocks check ended later (29 minutes) and is worse than before:
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 13 items passed, 1751 s
+         fail port_skew/func/SS/clk: 0.051212 ns (at most 0.04455), u_cluster_ingress.port_data[131] at 0.7001, mean 0.7513; 55 of 1007 port registers over
+         fail port_skew/func/TT/clk: 0.045901 ns, u_result_out.res_data[6]; 12 over
+         fail port_skew/func/FF/clk: 0.045083 ns, u_result_out.res_data[3]; 7 over
+         fail slew/func/TT: 102.8 ps (at most 60), u_curv_table.table_entry[0][566]; 937 of 15755 pins over
+   clock_latency_ns 0.7513, clock_skew_ns 0.1933, port_skew_ns 0.0539
+
+Run top-signoff-eco had the port registers within 42.2 ps of the mean
+(pass) and 139 clock pins over 60 ps (worst 67.4 ps). The mean clock
+arrival at SS is 751 ps. The port registers now spread further: cluster
+input registers up to 51 ps early at SS, result registers up to 46 ps
+late at TT; the branch trim lines branches up at the slow corner alone
+and does not look at the port registers. The clock-pin slew sits at the
+curvature table: the clock gate of entry 0 (an ICGx4 without a tree, the
+rule for gates of at most eight registers) drives its eight registers
+over a box of 36 x 32 um, since the table is spread over the west end
+zone since run top-place-west; that rule assumed an entry packed in a few
+um. Both are regressions of this top against the signed-off one, the
+first from the tree of this flow, the second most likely from the
+spread placement (not separated by a run).

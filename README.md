@@ -89,7 +89,7 @@ run that measured it. Runs are listed in `runs/runs.csv` and recorded in
 | tile from an empty build folder | . | `make tile` from an empty folder, twice (the session before and this one) with the same figures; whole sign-off run: SIGNOFF PASS, 26 checks, setup +1.1 ps (SS), hold +5.8 ps (FF), router 0 violations, wire 212,483 um; recorded in `runs/signoff.csv` | tile-rebuild; tile-signoff-rebuild, c1664dc (signoff 1.6d) |
 | top rebuilt on that tile (flow of d3426e3) | . | placed setup -1.0 ps (SS, ideal clock); tree stage: mean late register arrival 843.7 ps (SS) and 552.5 ps (FF), 519 balancer delay buffers removed, 8 at the register root, 1,693 branch trim buffers, tile registers -11.7 to +8.3 ps from the free registers; global route without overflow, 1,596,628 um; on its estimate, one corner a session: setup +6.7 ps (SS), hold -99.6 ps (FF, a scan input; track inputs -38.6 ps); detailed routing, two passes in 1 h on 12 threads: 3,659 router markers (3,838 in run top-route-west), 809 in the west window, 1,743 in the west end zone, 1,916 in the spine, 381 shorts; GDS written with the tile's GDS merged; not yet through its ECO or sign-off | top-rebuild (`scripts/port_clock.tcl`, `scripts/marker_count.py`) |
 | top hold ECO on the rebuilt top (flow of 51d70ba: SLVT delay cells, hold at both corners) | . | extracted routed top before it: setup -24.0 ps (SS; -52.8 ps on the older tree), hold -81.6 ps (FF; -109.3 ps); 3,731 delay cells (6,144), 2,779 of them SLVT; 266 endpoints left (299), 260 of them track inputs; one router pass (27 min on 12 threads) left 8,704 markers and 2,534 router shorts, 6,412 of them in the spine where the delay cells went (8,003 after the ECO of run top-eco-first) | top-rebuild |
-| top sign-off groups on the rebuilt top after its ECO | . | `--only slack,clocks,electrical,lvs`: setup -37.5 ps at 13 endpoints (func SS, an inner path; -52.1 ps at a port before), hold -45.5 ps at 262 (func FF), -38.9 ps (TT), -20.9 ps (SS), shift -45.9 ps (FF), all at the track inputs; 21 pins over the slew limit at SS (155 before); 946 lvs shorts (807 before), from the ECO's single router pass; clocks not finished at this commit | top-rebuild (sign-off run `ptt_top_rebuild`, signoff 1.6d, 022aba5) |
+| top sign-off groups on the rebuilt top after its ECO | . | `--only slack,clocks,electrical,lvs`: setup -37.5 ps at 13 endpoints (func SS, an inner path; -52.1 ps at a port before), hold -45.5 ps at 262 (func FF), -38.9 ps (TT), -20.9 ps (SS), shift -45.9 ps (FF), all at the track inputs; 21 pins over the slew limit at SS (155 before); 946 lvs shorts (807 before), from the ECO's single router pass; clocks worse: port registers up to 51.2 ps from the mean at SS (limit 44.55; 42.2 ps and a pass before), 937 clock pins over 60 ps at TT (139), at the curvature table's gates, whose eight registers now spread over up to 36 x 32 um | top-rebuild (sign-off run `ptt_top_rebuild`, signoff 1.6d, 022aba5) |
 | top clock insertion, tree-stage trials (S11) | . | on an early placed top: the flow's tree 965.0 ps mean late register arrival at SS; without the balancer's delay buffers and with the registers waiting at the register root 868.2 ps, setup -2.8 ps and hold -70.2 ps after the tree stage (flow's tree -4.7 and -74.5 ps), taken into the flow; SLVT tree buffers, tiles fed from the trunk and the tree builder's options no better | top-tree-insertion, d3426e3 |
 | top cell ceiling, trial | 54,000 logic cells | flip-flops storing the complement: 53,685 cells (size passes), but sign-off's rtl check fails (2,283 registers differ), so not taken | top-size-polarity, 8e23f3c |
 | top sign-off, whole run | . | SIGNOFF FAIL: 21 checks pass (among them design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, grid, macros, corners, parasitics, power, sdc, constrained, exceptions); drc fails with 1,461 markers of 15 rules that stock blocks do not break, 80% in the west end zone; record failed for want of the top's row in `runs/signoff.csv`, which a later `--record` run on the same routed top has since written (12 figures, commit c3df1d5); size, routing, lvs, slack, electrical, clocks and ir fail as in `signoff/pending`: router's 14,460 markers, 278 shorts, setup -68.6 ps at 172 endpoints (func, SS), hold -98.1 ps at 3,769 (func, FF), 190 pins over the slew limit, port register skew 70.9 ps (limit 44.55), drop 2.076% | top-signoff-full on the routed top of top-route-second (flow 34bf816) |
@@ -177,8 +177,13 @@ Open:
   corner too) added 3,731 delay cells, and its one router pass left 8,704
   markers and 2,534 shorts, mostly in the spine. More router passes in
   the ECO stage are the next step. Sign-off's whole run has not read this
-  top; its timing, electrical and lvs groups did: setup -37.5 ps (SS),
-  hold -45.5 ps (FF) at the track inputs, 21 slew pins, 946 shorts. The top's sign-off figures in
+  top; its timing, electrical, clocks and lvs groups did: setup -37.5 ps
+  (SS), hold -45.5 ps (FF) at the track inputs, 21 slew pins, 946 shorts,
+  and two regressions against the signed-off top: the port registers now
+  spread 51.2 ps from the mean at SS (limit 44.55; the branch trim does
+  not look at them) and 937 clock pins exceed 60 ps of slew at TT (139),
+  at curvature table gates that drive their registers spread by the west
+  end zone's placement (run top-rebuild). The top's sign-off figures in
   this README and in `runs/signoff.csv` are those of the routed top of
   earlier sessions (run top-signoff-eco, flow of 5f60fe8), whose build
   folder is gone.
