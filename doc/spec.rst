@@ -286,10 +286,12 @@ its timing and power are estimates, derated by 10%.
 
 Every SRAM input comes from a register. Address, write enable and chip
 enable are registered in the bank wrapper, and the write data comes from
-one register a cluster lane, shared by the lane's four banks. The macro
-needs 50 ps of hold at every corner, and its clock arrival is planned
-earlier than the registers that drive it, to meet that hold without
-chains of hold buffers.
+one register a cluster lane, shared by the lane's four banks. During a
+core reset, chip enable and write enable are low at every macro from the
+fourth ``clk`` edge that samples ``rst_n`` low until edge 5 of the release
+(Interface Datasheet, section 7). The macro needs 50 ps of hold at every
+corner, and its clock arrival is planned earlier than the registers that
+drive it, to meet that hold without chains of hold buffers.
 
 5.2 Curvature table
 -------------------

@@ -54,3 +54,4 @@ tile-signoff-freeze,2026-12-27,db86753 on the routed tile of tile-rebuild,ptt_ti
 top-tree-plan,2026-12-27,db86753 (flow of db86753; RTL frozen at db86753; tile of tile-rebuild),ptt_top,synthesis to global route with the tree of flow/top/clock_tree.tcl (make grt-top),-79.2,,-38.9,0,,,72012,trials a to i on the old placement; tree stage 7057 hold buffers skew 121.5 SS 80.2 FF; GRT 1708527 um no overflow 505 hold buffers; port_clock on GRT one corner a session: mean 640.2 SS skew 183.5 SS 128.5 FF track setup -2.9 hold +8.2 SS hold -38.9 FF cluster setup -43.0 SS; flat timing on GRT func SS setup -140.9 (561) hold +2.9 FF hold -13.4 (288); not routed in detail
 table-lanes,2026-12-27,26633f7 (RTL of 26633f7),ptt_top and ptt_tile,bench coverage mutants (signoff 1.6d),,,,,,,,curvature table lane probe in every run of the second bench and bench test=table_edges (twelfth run: every entry at both edges of both windows on every lane with non-zero bends and constants); 60 injected single-lane read data faults caught 60 (earlier runs 52); lane 2 entry 37 bit 12 fails test=sectors +probes (8 errors) and passes test=sectors; top 100%/99.76% and 29 of 30 + 20 of 20; tile 100%/100% and 30 of 30 + 20 of 20; S17 RTL fix open
 tile-signoff-freeze-s17,2026-12-27,2f36e95 on the routed tile of tile-rebuild,ptt_tile,whole sign-off run (signoff 1.6d),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 27 checks at the freeze with the registered write decision of the table copies
+bench-mutant-reset,2026-12-27,31f224b (RTL of 31f224b),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,second bench holds chip enable and write enable of every SRAM low from the fourth clk edge of a core reset until edge 5 of its release; survivor 8 (reset value of the bank write enable in g_bank[1]) caught by test=table_edges +probes; top 100%/99.76% and 30 of 30 + 20 of 20 (29 of 30 by the design's own bench which cannot see it at the ports); mutant planted by hand fails all 12 runs of the second bench and passes all 12 of the design's own

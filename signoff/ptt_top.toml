@@ -37,9 +37,10 @@ lib   = { slow = "$tile_views/ptt_tile_slow.lib", fast = "$tile_views/ptt_tile_f
 
 # Second bench
 # The same runs with probes bound into the RTL, for the fixed latencies, for
-# the timing of the WEIGHT write inside a group read and for each lane's
-# curvature table read data. The design's own bench must not reach inside
-# the design, since it also runs on netlists.
+# the timing of the WEIGHT write inside a group read, for each lane's
+# curvature table read data and for the SRAM enables under a core reset.
+# The design's own bench must not reach inside the design, since it also
+# runs on netlists.
 [[extra_bench]]
 top      = "ptt_tb"
 files    = ["tb/ptt_probe_pkg.sv", "tb/ptt_probes.sv", "tb/ptt_tb.sv"]

@@ -39,6 +39,15 @@ package ptt_probes;
 
   int bank_reads [SECTORS];
 
+  // SRAM pins under a core reset (Specification, section 5.1). Low from this
+  // edge that samples rst_n low until this edge of the release.
+  localparam int QUIET_FROM  = 4;
+  localparam int QUIET_UNTIL = 5;
+
+  bit          reset_seen;
+  bit          sram_quiet;
+  int unsigned quiet_checked;
+
   // Curvature table image, kept from the AXI ports. An entry holds more
   // than one value while a write to it may or may not have landed.
   localparam int ENTRIES = 64;

@@ -1,5 +1,5 @@
 // =============================================================================
-// ptt_probes.sv : latency and matching probes bound into the design
+// ptt_probes.sv : latency, matching and reset probes bound into the design
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -40,12 +40,65 @@ module ptt_sram_probe (
   // A read sampled at edge n puts its word on rd_out in cycle n + 1
   always @(negedge clk) begin
     if (sector >= 0) begin
+      if (sram_quiet) begin
+        quiet_checked++;
+        if (ce_in || we_in)
+          fail(edges, $sformatf("sector %0d: SRAM chip enable %0b and write enable %0b during the core reset",
+                                sector, ce_in, we_in));
+      end
       if (reading && compare_seen[sector])
         reads[sector].push_back('{stamp: edges, data: rd_out});
       reading = ce_in && !we_in;
       if (reading)
         bank_reads[sector]++;
     end
+  end
+
+endmodule
+
+// =============================================================================
+// Core reset window for the SRAM pins
+// =============================================================================
+
+module ptt_reset_probe (
+  input logic clk,
+  input logic rst_n
+);
+
+  import ptt_probes::*;
+
+  int low_edges;
+  int release_edge;
+  bit reached;
+  bit from_start;
+
+  initial begin
+    low_edges = 0;
+    release_edge = QUIET_UNTIL;
+    reached = 1'b0;
+    from_start = 1'b1;
+    sram_quiet = 1'b0;
+    reset_seen = 1'b1;
+  end
+
+  // A reset held from time zero has no falling edge when rst_n starts at 0,
+  // so the synchronizer is set only by the first clock edge. That reset is
+  // given one edge more.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      low_edges++;
+      release_edge = -1;
+      if (low_edges >= QUIET_FROM + int'(from_start))
+        reached = 1'b1;
+    end else begin
+      low_edges = 0;
+      from_start = 1'b0;
+      if (release_edge < QUIET_UNTIL)
+        release_edge++;
+      if (release_edge >= QUIET_UNTIL)
+        reached = 1'b0;
+    end
+    sram_quiet = reached;
   end
 
 endmodule
@@ -681,6 +734,12 @@ bind fakeram_256x128 ptt_sram_probe u_sram_probe (
   .ce_in  (ce_in),
   .we_in  (we_in),
   .rd_out (rd_out)
+);
+
+// SRAM pins under the core reset, at the top's own reset port
+bind ptt_top ptt_reset_probe u_reset_probe (
+  .clk   (clk),
+  .rst_n (rst_n)
 );
 
 // End of the bank read latency: the comparator input register

@@ -980,6 +980,12 @@ module ptt_tb;
                ptt_probes::reads_checked, ptt_probes::count(ptt_probes::compare_seen), ptt_probes::read_latency_max,
                ptt_probes::READ_LIMIT, ptt_probes::beats_checked, ptt_probes::count(ptt_probes::port_seen),
                ptt_probes::beat_latency_max, ptt_probes::RESULT_LIMIT);
+      if (!ptt_probes::reset_seen)
+        fail("reset probe not attached at ptt_top");
+      else if (ptt_probes::quiet_checked == 0)
+        fail("no SRAM cycle judged under the core reset");
+      $display("reset: %0d SRAM cycles under the core reset held to chip enable and write enable low",
+               ptt_probes::quiet_checked);
       if (ptt_probes::table_lanes_seen)
         $display("table: %0d lane reads held against the image of the AXI writes, entries read on lanes 0 to 3: %0d, %0d, %0d and %0d of 64",
                  ptt_probes::table_lane_reads, ptt_probes::table_entries_read(0), ptt_probes::table_entries_read(1),
