@@ -648,6 +648,10 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
   set spread {}
   foreach region [lsort [dict keys $region_items]] {
     set root [dict get $local_roots $region]
+    # A region of one sink has no levels, and nothing to level.
+    if {[lindex $root 3] == 0} {
+      continue
+    }
     set highest [expr {[lindex $root 3] - 1}]
     set root_arrival [late_arrival [lindex $root 0]]
     set free_mean [mean [lmap register [free_registers_below [lindex $root 0]] {late_arrival $register}]]
