@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/clock_tree.tcl
+source $flow_dir/scan_order.tcl
 source $flow_dir/clock_repair.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
