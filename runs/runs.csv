@@ -55,3 +55,4 @@ top-tree-plan,2026-12-27,db86753 (flow of db86753; RTL frozen at db86753; tile o
 table-lanes,2026-12-27,26633f7 (RTL of 26633f7),ptt_top and ptt_tile,bench coverage mutants (signoff 1.6d),,,,,,,,curvature table lane probe in every run of the second bench and bench test=table_edges (twelfth run: every entry at both edges of both windows on every lane with non-zero bends and constants); 60 injected single-lane read data faults caught 60 (earlier runs 52); lane 2 entry 37 bit 12 fails test=sectors +probes (8 errors) and passes test=sectors; top 100%/99.76% and 29 of 30 + 20 of 20; tile 100%/100% and 30 of 30 + 20 of 20; S17 RTL fix open
 tile-signoff-freeze-s17,2026-12-27,2f36e95 on the routed tile of tile-rebuild,ptt_tile,whole sign-off run (signoff 1.6d),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 27 checks at the freeze with the registered write decision of the table copies
 bench-mutant-reset,2026-12-27,31f224b (RTL of 31f224b),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,second bench holds chip enable and write enable of every SRAM low from the fourth clk edge of a core reset until edge 5 of its release; survivor 8 (reset value of the bank write enable in g_bank[1]) caught by test=table_edges +probes; top 100%/99.76% and 30 of 30 + 20 of 20 (29 of 30 by the design's own bench which cannot see it at the ports); mutant planted by hand fails all 12 runs of the second bench and passes all 12 of the design's own
+top-scan-order,2026-12-27,0225715 on the placed database of the freeze (RTL 2f36e95),ptt_top,clock tree with its repair (tree stage run through ORFS on 3 threads),-12.41,-42.71,-19.39,,,,,scan chains re-ordered by clock leaf after the tree: 1288 hold cells (272 before scan inputs alone) against 7253 (6138) with the placed order; endpoints for hold repair 1368 against 7609; hold < 0 before repair FF 649 (SI 77) against 2607 (SI 2006) and SS 399 (37) against 1225 (859); SI net HPWL 168270 um against 127606; setup after repair -12.41 / TNS -42.71 against -29.08 / -597.35; hold left 260 track input D pins in both; chain file checked against the database by scripts/check_scan_chains.py; not routed
