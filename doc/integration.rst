@@ -71,10 +71,11 @@ its date line, each equals the extraction that sign-off made of the same
 database (compared byte for byte, runs tile-signoff-rebuild and
 top-signoff-rebuild). The tile's LEF is the abstract that the top was
 built with. The SDC files were written by OpenSTA from the mode's
-constraints on the final database at SS, so they name the reference
-registers of section 9 as pins of the hand-off netlist and need no helper
-script. The views that sign-off does not read are checked only as this
-document states.
+constraints on the final database at SS, each in a session of its own, so
+they name the reference registers of section 9.1 as pins of the hand-off
+netlist and need no helper script. The views that sign-off does not read
+are checked only as this document states. For the timing models that is
+``make check-model-arcs``, which ``make views`` runs (section 9.3).
 
 3. Outline and orientation
 ==========================
@@ -177,9 +178,9 @@ supplies reach M9 from the pad layer. The threshold-voltage implant layers
 10 ns in ``shift``. ``axi_clk`` (1782 ps) is made inside the block from
 ``clk`` by a toggle register and a clock gate, in the same tree. The
 timing models give the block's clock insertion as the earliest and latest
-rising-edge arrival at its clock sinks after the ``clk`` pin, with the 5%
-derates of the constraints. The table lists them as they stand in the
-models of ``make views`` (run handoff-views, database of run
+rising-edge arrival at its clock sinks after the ``clk`` pin, without the
+derates of the constraints (section 9.2). The table lists them as they
+stand in the models of ``make views`` (run handoff-views, database of run
 top-eco-rebuild).
 
 .. table:: Published insertion delay of ``clk`` (ps, rising edge)
@@ -201,7 +202,7 @@ has: 342.7 ps at SS across the hierarchy on the global routes of run
 top-rebuild, against a limit of 100 ps. The figures of the two modes agree
 within 0.01 ps.
 
-The port budgets of section 9 count from the clock arrival at the block's
+The port budgets of section 9.1 count from the clock arrival at the block's
 reference register, the register nearest the mean arrival, which the
 hand-off SDC names with ``-reference_pin``. The chip's registers on the
 far side of a port should therefore be clocked at the block's mean
@@ -216,8 +217,7 @@ outputs and changes its own outputs only at those edges. ``aclk_phase``
 comes from the toggle register with an output budget of 400 ps, and the
 master uses it in the following cycle. The AXI paths at the chip level
 then have two ``clk`` cycles, which the chip's constraints give as a
-multicycle path of 2 for setup and 1 for hold, or by a generated clock of
-half rate on the master's registers.
+multicycle path (section 9.3).
 
 8. Resets
 =========
@@ -254,6 +254,9 @@ hold check.
 9. Port budgets and the timing model
 ====================================
 
+9.1 Port budgets
+----------------
+
 The block was closed against the budgets below, which are the
 specification's. Each is the share of the period that lies outside the
 block, as an input or output delay from the reference register's clock
@@ -278,20 +281,36 @@ loaded with 5 fF. Clock uncertainty is 27 ps for setup and 8 ps for hold.
 In ``shift`` every port has 4 ns outside the 10 ns period, with the same
 driver and load.
 
+9.2 Timing models
+-----------------
+
 The timing models were written by OpenSTA's ``write_timing_model`` from
 the top's database with its extracted parasitics and the tile's own
 models, one corner and mode a session, from the mode's constraints with
-the clock port's driving cell taken off. They contain the insertion of
-section 7, setup and hold arcs for the track, cluster and scan inputs,
-setup arcs for both resets, and clock-to-output arcs for the track ready, result,
-phase and scan outputs, as tables over input slew and output load.
+the clock port's driving cell taken off and, in ``func``, with ``axi_clk``
+deleted (section 9.3). They contain the insertion of section 7, setup and
+hold arcs for the track, cluster, AXI and scan inputs, setup arcs for both
+resets, and clock-to-output arcs for the track ready, result, AXI, phase
+and scan outputs. Every arc is related to the ``clk`` pin. The setup and
+hold figures are single values, and the clock-to-output arcs are tables
+over the output load. The ``shift`` models also have combinational arcs
+from ``rst_n`` to ``trk_ready``, ``res_valid`` and ``res_end``, and from
+``axi_aresetn`` to the AXI outputs, because ``test_mode`` bypasses the
+reset synchronizers.
 
 The models leave out the following, which the chip must take from these
 notes or the hand-off SDC:
 
-* The AXI ports. They are timed against ``axi_clk``, which starts inside
-  the block, and the model writer makes arcs only for clocks that enter at
-  a port, so no ``axi_*`` port has an arc. Their budget is the one above.
+* The derates. The model writer sets the constraints' derates aside, so
+  no arc and no insertion figure carries the 5% OCV or the SRAM's 10%. On
+  the database of run views-axi-arcs the derated insertion at SS is 529.3
+  to 923.6 ps, against 557.1 to 879.7 ps in the model, and the derates
+  move the AXI arcs at SS by up to 50.7 ps. The chip applies its own.
+* The earliest clock-to-output delay. Each clock-to-output arc gives the
+  latest arrival at its output, so a hold check at the chip on a path
+  from the block is optimistic. At the AXI outputs at FF the earliest
+  arrival was 40.7 to 82.8 ps below the model's figure (run
+  views-axi-arcs).
 * Clock uncertainty, which the chip applies to the ``clk`` pin.
 * The asynchronous nature of the resets. Their setup arcs stand for the
   one-period bound on the wire to the synchronizers.
@@ -308,6 +327,68 @@ The slack of the top on which the models rest is not met. The model
 sessions report a worst setup slack of -37.5 ps at SS (``func``) and sign-off
 reports hold misses of -45.5 ps at FF at the track inputs (run
 top-signoff-rebuild), so the arcs describe a block whose own paths fail.
+
+9.3 AXI4-Lite ports
+-------------------
+
+In ``func`` the AXI channel registers are clocked by ``axi_clk``, which the
+AXI clock gate makes from ``clk`` by passing every second rising edge. The
+model writer makes arcs only for clocks that enter at a port, so each
+``func`` model session deletes ``axi_clk`` after reading the constraints.
+``clk`` then reaches the AXI registers through the gate and the
+``axi_clk`` tree, and every AXI arc is related to the ``clk`` pin with the
+delay of the gate and that tree in it. In ``shift`` the gate is open, and
+the models of both modes have arcs on the same 80 AXI bits. The other 33
+reach or leave no register: ``axi_awaddr[1:0]``, ``axi_araddr[1:0]``, the
+protection bits, ``axi_wdata[31:20]``, ``axi_wstrb[3]``, ``axi_bresp[0]``,
+``axi_rresp[0]`` and eight bits of ``axi_rdata``.
+
+An AXI arc applies only at the ``clk`` edges that the gate passes, which
+end the cycles in which ``aclk_phase`` is high. The AXI master, clocked by
+``clk`` with ``aclk_phase`` as its enable, launches and samples at those
+edges only, so every AXI path at the chip has two ``clk`` cycles. The
+chip's constraints give them as a multicycle path through the block's AXI
+pins, here for an instance ``u_ptt``:
+
+.. code-block:: tcl
+
+   set axi_pins [get_pins u_ptt/axi_* -filter "lib_pin_name != axi_aresetn"]
+   set_multicycle_path 2 -setup -through $axi_pins
+   set_multicycle_path 1 -hold -through $axi_pins
+
+``axi_aresetn`` keeps the bound of section 8. The budget of section 9.1 is
+the one that the block is closed against, and the arcs give what the
+layout achieves. The table gives the worst bit of each kind in the
+``func`` models of run views-axi-arcs, which were written from the routed
+top of run top-route-rebuild, before its hold ECO. The clock-to-output
+figures are read at the 5 fF load of the constraints.
+
+.. table:: AXI arcs of the ``func`` models (ps, against the ``clk`` pin)
+
+   ======  ==================  =================  ==========================
+   Corner  Setup, worst        Hold, worst        Clock-to-output at 5 fF
+           (``axi_arvalid``)   (``axi_wvalid``)   (latest ``axi_rdata[30]``)
+   ======  ==================  =================  ==========================
+   SS      -398.4              637.3              863.7 to 932.9
+   TT      -344.6              502.9              662.2 to 714.3
+   FF      -310.9              428.6              548.2 to 591.4
+   ======  ==================  =================  ==========================
+
+A negative setup figure means that an input may reach the pin that long
+after the capturing ``clk`` edge reaches the ``clk`` pin, because the AXI
+registers are clocked later by the gate and the tree. The hold figure is
+how long an input must stay after the launching edge at the pin, so the
+master must be clocked late, near the block's insertion of section 7, as
+for the other ports. Deleting ``axi_clk`` changes one other arc: the setup
+arc of ``axi_aresetn`` now covers the AXI reset synchronizer too, and
+rises by 26.6 ps at SS (-676.2 to -649.6 ps), 28.0 ps at TT and 27.7 ps
+at FF.
+
+``make check-model-arcs`` (``scripts/check_model_arcs.py``) reads the six
+models and fails unless every port bit has the same kinds of arc (setup,
+hold, clock-to-output) in the ``func`` and the ``shift`` model of each
+corner, every arc is related to ``clk``, the only combinational arcs start
+at a reset, and ``clk`` carries its insertion.
 
 10. Supply drop
 ===============

@@ -27,10 +27,11 @@ VIEWS_FOLDERS  := gds verilog lef lib spef sdc scan
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) HANDOFF=$(HANDOFF) \
   openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
 
-.PHONY: views views-files views-models check-tile-gds
+.PHONY: views views-files views-models check-tile-gds check-model-arcs
 
 views: views-models views-level-tile
 	$(MAKE) --no-print-directory check-tile-gds HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory check-model-arcs HANDOFF=$(HANDOFF)
 	cd $(HANDOFF) && find $(VIEWS_FOLDERS) -type f | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
@@ -72,14 +73,26 @@ views-level-%: views-files
 # Timing models and constraints of the top
 # -----------------------------------------------------------------------------
 
-# One session a corner and mode
-views-models: $(addprefix views-model-,$(VIEW_MODELS))
+# One session a corner and mode. The model sessions delete the generated
+# clock, so the hand-off SDC of each mode is written by a session of its own.
+views-models: $(addprefix views-model-,$(VIEW_MODELS)) views-sdc-func views-sdc-shift
 
 views-model-%: views-level-top
 	VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(VIEW_CORNER_$(word 2,$(subst -, ,$*))) \
 	VIEW_ODB=$(VIEWS_TOP_FINAL).odb VIEW_TILE_LIBS=$(VIEWS_TILE_LIBS) \
 	  $(VIEWS_OPENROAD) flow/views/top_model.tcl > $(HANDOFF)/logs/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/model_$*.log; exit 1; }
+
+views-sdc-%: views-level-top
+	VIEW_MODE=$* VIEW_CORNER=slow VIEW_ODB=$(VIEWS_TOP_FINAL).odb VIEW_TILE_LIBS=$(VIEWS_TILE_LIBS) \
+	  $(VIEWS_OPENROAD) flow/views/top_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+
+# Every port bit timed in shift has the same kinds of arc in func.
+check-model-arcs:
+	python3 scripts/check_model_arcs.py --lib-dir $(HANDOFF)/lib \
+	  > $(HANDOFF)/logs/check_model_arcs.txt 2>&1; \
+	  status=$$?; cat $(HANDOFF)/logs/check_model_arcs.txt; exit $$status
 
 # -----------------------------------------------------------------------------
 # One tile cell in the top GDS

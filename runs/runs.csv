@@ -54,3 +54,4 @@ tile-signoff-freeze,2026-12-27,db86753 on the routed tile of tile-rebuild,ptt_ti
 top-tree-plan,2026-12-27,db86753 (flow of db86753; RTL frozen at db86753; tile of tile-rebuild),ptt_top,synthesis to global route with the tree of flow/top/clock_tree.tcl (make grt-top),-79.2,,-38.9,0,,,72012,trials a to i on the old placement; tree stage 7057 hold buffers skew 121.5 SS 80.2 FF; GRT 1708527 um no overflow 505 hold buffers; port_clock on GRT one corner a session: mean 640.2 SS skew 183.5 SS 128.5 FF track setup -2.9 hold +8.2 SS hold -38.9 FF cluster setup -43.0 SS; flat timing on GRT func SS setup -140.9 (561) hold +2.9 FF hold -13.4 (288); not routed in detail
 table-lanes,2026-12-27,26633f7 (RTL of 26633f7),ptt_top and ptt_tile,bench coverage mutants (signoff 1.6d),,,,,,,,curvature table lane probe in every run of the second bench and bench test=table_edges (twelfth run: every entry at both edges of both windows on every lane with non-zero bends and constants); 60 injected single-lane read data faults caught 60 (earlier runs 52); lane 2 entry 37 bit 12 fails test=sectors +probes (8 errors) and passes test=sectors; top 100%/99.76% and 29 of 30 + 20 of 20; tile 100%/100% and 30 of 30 + 20 of 20; S17 RTL fix open
 tile-signoff-freeze-s17,2026-12-27,2f36e95 on the routed tile of tile-rebuild,ptt_tile,whole sign-off run (signoff 1.6d),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 27 checks at the freeze with the registered write decision of the table copies
+views-axi-arcs,2026-12-27,this commit on the routed top of top-route-rebuild (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,timing models and hand-off SDC (make views at 2 threads),-24.0,,-102.0,,,,,func models now have AXI arcs to clk (80 of 113 axi_ bits as in shift) with axi_clk deleted in the model sessions; worst AXI setup -398.4 hold 637.3 clock-to-output up to 932.9 ps at SS; axi_aresetn setup -676.2 to -649.6 at SS; other 1909 arcs identical; models carry no derates; make check-model-arcs fails on the models of handoff-views; make views 9 min 10 s; slack figures are the func SS model session before the hold ECO

@@ -2,80 +2,47 @@
 # top_model.tcl : top timing model at one corner and mode
 # =============================================================================
 
-set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
-source $root/scripts/asap7_sta.tcl
-
-set corner $::env(VIEW_CORNER)
-set mode $::env(VIEW_MODE)
-set process [dict get {slow SS typ TT fast FF} $corner]
-set handoff $::env(HANDOFF)
-
 # -----------------------------------------------------------------------------
-# Libraries of the corner
+# Constraints without generated clocks
 # -----------------------------------------------------------------------------
 
-# One corner a session. With several loaded, the fast model gets the slow
-# clock-to-output, which hides hold misses above the block.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach {group release suffix} {
-    AO     211120 .lib.gz
-    INVBUF 220122 .lib.gz
-    OA     211120 .lib.gz
-    SEQ    220123 .lib
-    SIMPLE 211120 .lib.gz
-  } {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_${release}${suffix}
-  }
+# write_timing_model makes arcs only for clocks that enter at a port, so the
+# axi_clk registers behind the AXI clock gate would get none. Each generated
+# clock is deleted after the constraints are read, and clk then reaches those
+# registers through the gate and its own tree, which gives the AXI ports arcs
+# to the clk pin.
+#
+# Port delays on a generated clock are dropped while the constraints are
+# read, because OpenSTA crashes once an input delay with a reference pin has
+# lost its clock. The model writer sets every port delay aside anyway.
+proc generated_clock_delay {arguments} {
+  set index [lsearch -exact $arguments -clock]
+  if {$index < 0} { return 0 }
+  set clock [sta::find_clock [lindex $arguments $index+1]]
+  return [expr {$clock ne "NULL" && [$clock is_generated]}]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $::env(VIEW_TILE_LIBS)/ptt_tile_${corner}.lib
-
-read_db $::env(VIEW_ODB)
-read_spef $handoff/spef/ptt_top_${process}.spef
-
-# -----------------------------------------------------------------------------
-# Constraints without the clock port's driver
-# -----------------------------------------------------------------------------
-
-# The mode's constraints drive every input through a buffer, the clock port
-# too, and write_timing_model would add that buffer to every arc. The
-# clock port's driver is kept aside and written back into the hand-off SDC.
-rename set_driving_cell set_driving_cell_sdc
-set clock_drive {}
-proc set_driving_cell {args} {
-  set data_ports {}
-  foreach port [all_inputs -no_clocks] { lappend data_ports [get_name $port] }
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[get_name $port] in $data_ports} {
-      lappend kept $port
-    } else {
-      lappend ::clock_drive [list [lrange $args 0 end-1] [get_name $port]]
-    }
-  }
-  if {[llength $kept]} { set_driving_cell_sdc {*}[lrange $args 0 end-1] $kept }
+foreach command {set_input_delay set_output_delay} {
+  rename $command ${command}_sdc
+  proc $command {args} "
+    if {\[generated_clock_delay \$args\]} { return }
+    ${command}_sdc {*}\$args
+  "
 }
 
-set ::clock_tree_built 1
-source $root/flow/sdc/ptt_top_$mode.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] top_session.tcl]
 
-rename set_driving_cell {}
-rename set_driving_cell_sdc set_driving_cell
-if {![llength $clock_drive]} { error "the $mode constraints set no driver on the clock port" }
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename ${command}_sdc $command
+}
 
-# Hand-off constraints, written before the clock gate workaround below
-if {$corner eq "slow"} {
-  set sdc_file $handoff/sdc/ptt_top_$mode.sdc
-  write_sdc -no_timestamp $sdc_file
-  set sdc [open $sdc_file a]
-  puts $sdc "\n# Clock port driver"
-  foreach drive $clock_drive {
-    lassign $drive options port
-    puts $sdc "set_driving_cell $options \[get_ports {$port}\]"
-  }
-  close $sdc
+set generated {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} { lappend generated $clock }
+}
+if {[llength $generated]} {
+  puts "deleting generated clocks [lmap clock $generated {get_name $clock}]"
+  delete_generated_clock $generated
 }
 
 open_held_gates

@@ -64,7 +64,8 @@ Closed:
   own script with `clk` in the middle of the north edge (its figures are
   open, below).
 * The hand-off views (`make views`), the integration notes and the
-  tile-to-top timing report (`make tile-top-timing`).
+  tile-to-top timing report (`make tile-top-timing`), with AXI arcs in the
+  top's timing models (run views-axi-arcs).
 
 Open:
 
@@ -79,8 +80,6 @@ Open:
   in the flow since the build).
 * The routed ECO still reads mode func alone; the shift mode's hold is
   repaired nowhere in the flow.
-* The top's timing models have no arcs on the AXI ports (`axi_clk` starts
-  inside the block).
 * The port budgets: the timer gives a port path no reconvergence credit,
   so the derates act on the whole insertion; the tile's tree is deeper
   than its register count needs, and shortening it is the next step.
@@ -143,7 +142,7 @@ on both levels. Other targets:
 | `make stage-drop STAGE_NAME=top-drt` | drops one stage's stamp, so that the stage runs again |
 | `make check-tile-floorplan check-top-floorplan` | floorplan and scan targets of each level |
 | `make signoff-scripts` | flat timing, skew and the targets that `signoff` does not measure, on the full sign-off outputs |
-| `make views` | hand-off views in `build/handoff/` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC, scan chains) from the final databases, and `make check-tile-gds` on the top GDS (`flow/views.mk`) |
+| `make views` | hand-off views in `build/handoff/` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC, scan chains) from the final databases, `make check-tile-gds` on the top GDS and `make check-model-arcs` on the timing models (`flow/views.mk`) |
 | `make tile-top-timing` | flat slack of every path between each tile and the top, by tile position, both modes at SS and FF, from the hand-off views; fails on a negative or missing figure |
 | `scripts/scan_shift/run.sh` | scan shift simulation of a netlist's chains |
 
