@@ -119,7 +119,8 @@ TOP_CTS_STAMP = top-cts --after top-place \
   --inputs $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/clock_repair.tcl $(TOP_ENV) \
   --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
 TOP_GRT_STAMP = top-grt --after top-cts \
-  --inputs $(TOP_COMMON) flow/top/global_route_pre.tcl flow/top/global_route_post.tcl $(TOP_ENV) \
+  --inputs $(TOP_COMMON) flow/top/global_route_pre.tcl flow/top/global_route_post.tcl \
+  flow/top/hold_cells.tcl scripts/asap7_sta.tcl $(TOP_ENV) \
   --outputs $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide
 TOP_DRT_STAMP = top-drt --after top-grt --inputs $(TOP_COMMON) flow/top/detail_route.tcl $(TOP_ENV) \
   --env "TOP_DRT_THREADS=$(TOP_DRT_THREADS)" "TOP_DRT_END_ITER=$(TOP_DRT_END_ITER)" \

@@ -3,27 +3,28 @@
 # =============================================================================
 
 # The ECO works on the router's output (flow/top/eco.sh): it extracts the
-# routed wires, adds delay cells where hold misses at the fast corner as far
-# as setup at the slow corner affords, and routes the changed nets again.
-# Fill, the final database and the GDS are then made from the ECO's
+# routed wires, adds delay cells where hold misses in either mode as far as
+# functional setup at the slow corner affords, and routes the changed nets
+# again. Fill, the final database and the GDS are then made from the ECO's
 # database in a flow variant of their own (results/.../eco), as gds-top
 # makes them from the router's, and copied to build/ptt_top/eco/final.*,
 # which sign-off reads. The stage lies in a make file of its own, so that
 # the stamps of the stages before it do not depend on it.
 #
-# The router's passes here (TOP_ECO_END_ITER, counted from 0) leave routed
-# nets alone for the first three, which route the ECO's nets; passes after
-# them work on the markers that the first routing left. Each pass visits
-# the whole die: the first took 6 minutes for its first tenth on 12
-# threads, as in the first routing, where a pass took over an hour. So the
-# stage runs one pass (run top-eco-first).
-TOP_ECO_END_ITER ?= 0
+# The router runs to its own end unless TOP_ECO_END_ITER names its last
+# pass (counted from 0). Its first three passes leave routed nets alone and
+# route the ECO's nets, and the later ones work on the markers left, which
+# one pass alone left at 8,704 (run top-eco-rebuild). The first pass visits
+# the whole die and took 27 minutes on 12 threads there, so the stage can
+# take hours.
+TOP_ECO_END_ITER ?=
 TOP_ECO_WORK     := $(TOP_WORK)/eco
 TOP_ECO_RESULTS  := $(TOP_WORK)/results/asap7/ptt_top/eco
 
 TOP_ECO_STAMP = top-eco --after top-drt \
   --inputs $(TOP_COMMON) flow/top_eco.mk flow/top/eco.sh flow/top/eco_common.tcl \
-  flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl scripts/asap7_sta.tcl \
+  flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/hold_cells.tcl \
+  scripts/asap7_sta.tcl \
   flow/top/finish.tcl $(TILE_VIEWS)/final.gds $(TOP_ENV) \
   --env "TOP_DRT_THREADS=$(TOP_DRT_THREADS)" "TOP_ECO_END_ITER=$(TOP_ECO_END_ITER)" \
   --outputs $(TOP_ECO_WORK)/final.odb $(TOP_ECO_WORK)/final.gds $(TOP_ECO_WORK)/final.v
@@ -37,6 +38,7 @@ eco-top: drt-top
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc && \
 	  ECO_IN=$(TOP_RESULTS)/5_2_route.odb ECO_DIR=$(TOP_ECO_WORK) \
 	    ECO_OUT=$(TOP_ECO_RESULTS)/5_2_route.odb ECO_SDC=$(CURDIR)/flow/sdc/ptt_top_func.sdc \
+	    ECO_SHIFT_SDC=$(CURDIR)/flow/sdc/ptt_top_shift.sdc \
 	    ECO_THREADS=$(TOP_DRT_THREADS) ECO_DRT_END_ITER=$(TOP_ECO_END_ITER) \
 	    FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=$(TILE_VIEWS) flow/top/eco.sh && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc \

@@ -1,5 +1,5 @@
 # =============================================================================
-# asap7_sta.tcl : ASAP7 corner files and clock gates for timing
+# asap7_sta.tcl : ASAP7 corner files, clock gates and modes for timing
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -53,4 +53,20 @@ proc open_held_gates {} {
     set_logic_dc $held
   }
   return [llength $held]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints of another mode
+# -----------------------------------------------------------------------------
+
+# OpenSTA holds the constraints of one mode at a time. sta::clear_sta drops
+# every constraint and parasitic and keeps the netlist, the libraries and
+# the corners. The SDC helper that the project's SDC sources records each
+# input delay with a reference pin, so as to refuse replacing it, and that
+# record is emptied too, or the next mode's SDC stops at its first port.
+proc clear_constraints {} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
 }

@@ -117,9 +117,10 @@ export REPAIR_SDC = $(PROJECT_ROOT)/flow/sdc/ptt_top_func.sdc
 # adjustment.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_pre.tcl
 
-# After global routing: slew and setup repair on the global routes, and the
-# timing reports (global_route_post.tcl).
+# After global routing: slew, setup and hold repair on the global routes,
+# hold in shift mode as well, and the timing reports (global_route_post.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route_post.tcl
+export SHIFT_SDC             = $(PROJECT_ROOT)/flow/sdc/ptt_top_shift.sdc
 
 # ASAP7 has no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1

@@ -2,13 +2,15 @@
 # =============================================================================
 # eco.sh : the ECO stage of the routed top, in sessions of their own
 # =============================================================================
-# Environment: ECO_IN, ECO_DIR, ECO_OUT, ECO_SDC, ECO_THREADS,
-# ECO_DRT_END_ITER, FLOW_HOME, TILE_VIEWS (the scripts say what each is).
+# Environment: ECO_IN, ECO_DIR, ECO_OUT, ECO_SDC, ECO_SHIFT_SDC,
+# ECO_THREADS, FLOW_HOME, TILE_VIEWS, and optionally ECO_DRT_END_ITER (the
+# scripts say what each is).
 #
-# 1. flow/top/eco_extract.tcl extracts the routed wires and lists setup slack
-#    and hold misses at the slow corner.
+# 1. flow/top/eco_extract.tcl, at the slow corner, extracts the routed wires
+#    and lists functional setup slack and the hold misses of both modes; at
+#    the fast corner it lists the hold misses of shift mode.
 # 2. flow/top/eco.tcl adds delay cells where hold misses at the fast corner
-#    or at the slow one, and routes the changed nets globally (one corner a
+#    or in the lists, and routes the changed nets globally (one corner a
 #    session).
 # 3. flow/top/eco_route.tcl runs the router. Should it stop with DRT-1231 (a
 #    pin without an access point, on a net that the ECO did not touch), the
@@ -16,14 +18,18 @@
 #    nets' wires taken off, up to three more times.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
-for name in ECO_IN ECO_DIR ECO_OUT ECO_SDC ECO_THREADS ECO_DRT_END_ITER FLOW_HOME TILE_VIEWS; do
+for name in ECO_IN ECO_DIR ECO_OUT ECO_SDC ECO_SHIFT_SDC ECO_THREADS FLOW_HOME TILE_VIEWS; do
   if [ -z "${!name:-}" ]; then echo "eco.sh: $name is not set" >&2; exit 1; fi
 done
 mkdir -p "$ECO_DIR"
-rm -f "$ECO_DIR/access_pins.txt" "$ECO_DIR/eco_placed.odb" "$ECO_OUT"
+rm -f "$ECO_OUT" "$ECO_DIR"/{access_pins.txt,eco_placed.odb,extracted.spef,unmended.txt} \
+  "$ECO_DIR"/{setup_slack,hold_slack,shift_hold_slow,shift_hold_fast}.txt
 
-openroad -threads 4 -no_init -exit "$here/eco_extract.tcl" > "$ECO_DIR/extract.log" 2>&1 || {
-  echo "eco.sh: extraction failed, see $ECO_DIR/extract.log" >&2; exit 1; }
+for corner in slow fast; do
+  ECO_CORNER=$corner openroad -threads 4 -no_init -exit "$here/eco_extract.tcl" \
+    > "$ECO_DIR/extract_$corner.log" 2>&1 || {
+    echo "eco.sh: the $corner extraction session failed, see $ECO_DIR/extract_$corner.log" >&2; exit 1; }
+done
 openroad -threads 4 -no_init -exit "$here/eco.tcl" > "$ECO_DIR/eco.log" 2>&1 || {
   echo "eco.sh: the ECO failed, see $ECO_DIR/eco.log" >&2; exit 1; }
 

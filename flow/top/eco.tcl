@@ -3,25 +3,28 @@
 # =============================================================================
 # openroad -threads N -exit flow/top/eco.tcl, with
 #   ECO_IN           routed database (the router's output, before fill)
-#   ECO_DIR          folder of this stage: extracted.spef, setup_slack.txt
-#                    and hold_slack.txt from flow/top/eco_extract.tcl, and
-#                    this session's files
+#   ECO_DIR          folder of this stage: extracted.spef and the endpoint
+#                    lists of flow/top/eco_extract.tcl, and this session's
+#                    files
 #   ECO_SDC          functional constraints of the top
+#   ECO_SHIFT_SDC    shift-mode constraints of the top
 #   FLOW_HOME, TILE_VIEWS
 #
 # The routed top of run top-route-third missed hold at 1,617 endpoints at the
 # fast corner (sign-off, func), most of them scan inputs whose chain
-# neighbour hangs on another branch of the tree (review finding S11), and
-# the hold repair on the global routes was too slow to be in the flow
-# (flow/top/global_route_post.tcl). The misses are mended here on the
-# extracted routed wires: each endpoint that misses hold by more than
-# -HOLD_MARGIN_PS gets delay cells (HB1 to HB4) in front of its pin, one a
-# round, as long as the setup slack that the slow session listed for it
-# affords their delay at the slow corner (about twice the fast one) with
-# SETUP_GUARD_PS left. An endpoint that the slow session lists as missing
-# hold there gets enough for that corner too, and such endpoints are
-# visited even where the fast corner meets hold (run top-rebuild).
-# Endpoints that cannot afford it are listed and left.
+# neighbour hangs on another branch of the tree (review finding S11). Since
+# then hold is repaired on the global routes in both modes
+# (flow/top/global_route_post.tcl), and this ECO mends what the routed wires
+# leave. Each endpoint that misses functional hold at the fast corner by
+# more than -HOLD_MARGIN_PS gets delay cells (HB1 to HB4) in front of its
+# pin, one a round, as long as the functional setup slack that the slow
+# session listed for it affords their delay at the slow corner (about twice
+# the fast one) with SETUP_GUARD_PS left. The endpoints that the other
+# sessions list as missing hold (func at the slow corner, shift at both)
+# get enough for those misses too, and are visited even where functional
+# hold at the fast corner is met (run top-rebuild; the shift hold at
+# axi_awvalid of run top-eco-first). Endpoints that cannot afford it are
+# listed and left.
 #
 # Only the new cells are legalized: every other cell is held in place. The
 # nets whose loads moved lose their wires, and the global router (in its
@@ -29,91 +32,57 @@
 # written as ECO_DIR/eco_placed.odb for the router (flow/top/eco_route.tcl).
 
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/hold_cells.tcl
 
-eco_require ECO_IN ECO_DIR ECO_SDC FLOW_HOME TILE_VIEWS
+eco_require ECO_IN ECO_DIR ECO_SDC ECO_SHIFT_SDC FLOW_HOME TILE_VIEWS
 set dir $::env(ECO_DIR)
-foreach file {extracted.spef setup_slack.txt hold_slack.txt} {
-  if {![file readable $dir/$file]} {
-    utl::error FLW 993 "$dir/$file cannot be read: run flow/top/eco_extract.tcl first."
-  }
+if {![file readable $dir/extracted.spef]} {
+  utl::error FLW 993 "$dir/extracted.spef cannot be read: run flow/top/eco_extract.tcl first."
 }
 
 set hold_margin_ps $::eco_hold_margin_ps
 # A delay cell gives hold at the slow corner about this many times what it
-# gives at the fast one: the Liberty ratios of the cells below (1.56 to
+# gives at the fast one: the Liberty ratios of the delay cells (1.56 to
 # 1.89) under the early derate of 0.95, taken low.
 set slow_gain 1.45
 set setup_guard_ps 25.0
 set rounds 6
-# Each delay cell with its delay at the fast corner under a light load and
-# the factor that gives its cost at the slow corner, the derates (1.05 late,
-# 0.95 early) and about 5% of wire included (Liberty of the platform at a
-# 20 ps input slew: HB4 RVT 38 ps FF and 72 ps SS, SLVT 29 and 45 ps). The
-# SLVT cells cost 16% less setup at the slow corner for each ps of hold at
-# the fast one, which is what the port paths of review finding S11 lack;
-# the RVT cells stay for the larger delays.
-set delay_cells {
-  HB4xp67_ASAP7_75t_R  35.0 2.2
-  HB3xp67_ASAP7_75t_R  28.0 2.15
-  HB4xp67_ASAP7_75t_SL 26.0 1.85
-  HB3xp67_ASAP7_75t_SL 20.5 1.85
-  HB2xp67_ASAP7_75t_SL 15.0 1.85
-  HB1xp67_ASAP7_75t_SL  9.5 1.95
-}
 
-# The delay cell for an endpoint that needs need ps at the fast corner with
-# budget ps of setup to spend at the slow corner: of the affordable cells
-# that cover the need, the one that costs least at the slow corner, else
-# the affordable one with the most delay; empty if none is affordable.
-proc choose_delay_cell {delay_cells need budget} {
-  set cover {}
-  set most {}
-  foreach {cell delay ratio} $delay_cells {
-    set cost [expr {$delay * $ratio}]
-    if {$cost > $budget} continue
-    if {$delay >= $need && ($cover eq "" || $cost < [lindex $cover 2])} {
-      set cover [list $cell $delay $cost]
-    }
-    if {$most eq "" || $delay > [lindex $most 1]} {
-      set most [list $cell $delay $cost]
+# -----------------------------------------------------------------------------
+# Lists of the other sessions
+# -----------------------------------------------------------------------------
+
+# The lists are read before the design, so that a bad one stops the session
+# at once.
+set setup_slack [eco_read_list $dir/setup_slack.txt]
+set slow_hold [eco_read_list $dir/hold_slack.txt]
+set shift_slow_hold [eco_read_list $dir/shift_hold_slow.txt]
+set shift_fast_hold [eco_read_list $dir/shift_hold_fast.txt]
+utl::info FLW 1008 "Before the ECO, [dict size $slow_hold] endpoints miss hold at the slow corner, and in shift mode [dict size $shift_slow_hold] at the slow corner and [dict size $shift_fast_hold] at the fast one."
+
+# Each listed miss with the hold that a ps of delay at the fast corner
+# gives there
+set listed [list $slow_hold $slow_gain $shift_slow_hold $slow_gain $shift_fast_hold 1.0]
+
+# The delay at the fast corner that an endpoint still needs for its listed
+# misses, after added ps of it
+proc listed_need {listed name added margin} {
+  set need 0.0
+  foreach {slack_of gain} $listed {
+    if {[dict exists $slack_of $name]} {
+      set need [expr {max($need, ($margin - [dict get $slack_of $name]) / $gain - $added)}]
     }
   }
-  return [expr {$cover ne "" ? $cover : $most}]
+  return $need
 }
 
 eco_read_corner fast
 read_db $::env(ECO_IN)
-read_spef $dir/extracted.spef
-eco_constrain
+eco_load_timing func $dir/extracted.spef
 
 utl::info FLW 994 "Extracted timing of the routed top at the fast corner before the ECO:"
 report_worst_slack -min
 report_tns -min
-
-# Setup slack at the slow corner of the endpoints that have little of it
-set setup_slack [dict create]
-set file [open $dir/setup_slack.txt]
-while {[gets $file line] >= 0} {
-  if {[string match "#*" $line]} continue
-  if {[llength $line] != 2} {
-    utl::error FLW 995 "Unreadable line in setup_slack.txt: $line"
-  }
-  dict set setup_slack [lindex $line 0] [lindex $line 1]
-}
-close $file
-
-# Hold slack at the slow corner of the endpoints that miss it there
-set slow_hold [dict create]
-set file [open $dir/hold_slack.txt]
-while {[gets $file line] >= 0} {
-  if {[string match "#*" $line]} continue
-  if {[llength $line] != 2} {
-    utl::error FLW 1007 "Unreadable line in hold_slack.txt: $line"
-  }
-  dict set slow_hold [lindex $line 0] [lindex $line 1]
-}
-close $file
-utl::info FLW 1008 "[dict size $slow_hold] endpoints miss hold at the slow corner before the ECO."
 
 # -----------------------------------------------------------------------------
 # Global routes for the nets that change
@@ -129,17 +98,16 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set added 0
+set cells 0
 set spent [dict create]
-set gained [dict create]
+set added [dict create]
 set touched [dict create]
 set unmendable [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $hold_margin_ps]
   # Endpoints that miss hold at the fast corner, with their slack there,
-  # then those that miss it only at the slow corner, as far as the delay
-  # already added (gained, slow-corner ps of hold) leaves them short.
+  # then the listed ones that the delay added so far leaves short
   set todo {}
   set seen [dict create]
   foreach path $paths {
@@ -148,19 +116,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set seen $name 1
     lappend todo [list $pin $name [get_property $path slack]]
   }
-  dict for {name slack} $slow_hold {
-    if {[dict exists $seen $name]} continue
-    set already [expr {[dict exists $gained $name] ? [dict get $gained $name] : 0.0}]
-    if {$slack + $already >= $hold_margin_ps} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} {
-      if {[get_ports -quiet $name] eq ""} {
-        utl::error FLW 1009 "Endpoint $name of hold_slack.txt is not in the design."
+  foreach {slack_of gain} $listed {
+    foreach name [dict keys $slack_of] {
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set before [expr {[dict exists $added $name] ? [dict get $added $name] : 0.0}]
+      if {[listed_need $listed $name $before $hold_margin_ps] <= 0} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        if {[get_ports -quiet $name] eq ""} {
+          utl::error FLW 1009 "Listed endpoint $name is not in the design."
+        }
+        dict set unmendable $name "output port"
+        continue
       }
-      dict set unmendable $name "output port"
-      continue
+      lappend todo [list $pin $name $hold_margin_ps]
     }
-    lappend todo [list $pin $name $hold_margin_ps]
   }
   set inserted 0
   foreach entry $todo {
@@ -169,43 +140,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
       dict set unmendable $name "output port"
       continue
     }
-    set need [expr {$hold_margin_ps - $slack}]
-    if {[dict exists $slow_hold $name]} {
-      set already [expr {[dict exists $gained $name] ? [dict get $gained $name] : 0.0}]
-      set slow_need [expr {($hold_margin_ps - [dict get $slow_hold $name] - $already) / $slow_gain}]
-      set need [expr {max($need, $slow_need)}]
-    }
+    set before [expr {[dict exists $added $name] ? [dict get $added $name] : 0.0}]
+    set need [expr {max($hold_margin_ps - $slack, [listed_need $listed $name $before $hold_margin_ps])}]
     if {$need <= 0} continue
     set budget [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
                       - $setup_guard_ps - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
-    set choice [choose_delay_cell $delay_cells $need $budget]
+    set choice [choose_delay_cell $need $budget]
     if {$choice eq ""} {
       dict set unmendable $name [format "needs %.1f ps, setup affords %.1f ps at the slow corner" $need $budget]
       continue
     }
     lassign $choice cell delay cost
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      utl::error FLW 996 "Endpoint $name is not in the database."
-    }
-    set net [$iterm getNet]
-    dict set touched [$net getName] 1
-    set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set instance eco_hold_[incr added]
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list $x $y] -buffer_name $instance -net_name ${instance}_net
-    set before [expr {[dict exists $spent $name] ? [dict get $spent $name] : 0.0}]
-    dict set spent $name [expr {$before + $cost}]
-    dict set gained $name [expr {([dict exists $gained $name] ? [dict get $gained $name] : 0.0) + $delay * $slow_gain}]
+    dict set touched [insert_delay_cell $pin $cell eco_hold_[incr cells]] 1
+    dict set spent $name [expr {([dict exists $spent $name] ? [dict get $spent $name] : 0.0) + $cost}]
+    dict set added $name [expr {$before + $delay}]
     incr inserted
   }
-  utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack at the fast corner, [expr {[llength $todo] - [llength $paths]}] more at the slow corner, $inserted delay cells added."
+  utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack at the fast corner, [expr {[llength $todo] - [llength $paths]}] more listed, $inserted delay cells added."
   if {$inserted == 0} break
 }
 set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-utl::info FLW 998 "$added delay cells added; [dict size $unmendable] endpoints left; worst hold slack $worst ps before legalization."
+utl::info FLW 998 "$cells delay cells added; [dict size $unmendable] endpoints left; worst hold slack $worst ps before legalization."
 
 set out [open $dir/unmended.txt w]
 puts $out "# endpoints that keep a hold miss after the ECO, and why"
@@ -254,3 +209,9 @@ report_tns -min
 # timing data still loaded, the trial session grew to 24.5 GB in the
 # router's first pass on three threads (run top-eco-trial).
 write_db $dir/eco_placed.odb
+
+# Shift mode on the same wires, for the log
+eco_switch_mode shift $dir/extracted.spef
+utl::info FLW 1146 "Timing in shift mode at the fast corner after the ECO, the new nets without wires:"
+report_worst_slack -min
+report_tns -min

@@ -6,16 +6,18 @@
 #                    database of flow/top/eco.tcl with the global routes of
 #                    the changed nets
 #   ECO_OUT          database to write
-#   ECO_DRT_END_ITER the router's last pass, counted from 0
+#   ECO_DRT_END_ITER the router's last pass, counted from 0; unset or empty,
+#                    the router runs to its own end
 #
 # The router leaves routed nets alone for its first three passes, which
 # route the ECO's nets; later passes work on the markers that the first
-# routing left. An ECO's router can stop with DRT-1231 on a pin without an
+# routing left. Without a last pass it stops once no marker is left, or
+# after its 64 passes. An ECO's router can stop with DRT-1231 on a pin without an
 # access point, on a net that the ECO did not touch. flow/top/eco.sh then
 # lists the pins named in that error in ECO_DIR/access_pins.txt, and the
 # wires of their nets are taken off here before the router runs again.
 
-foreach name {ECO_DIR ECO_OUT ECO_DRT_END_ITER} {
+foreach name {ECO_DIR ECO_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_route.tcl: $name is not set"
     exit 1
@@ -44,5 +46,9 @@ if {[file exists $dir/access_pins.txt]} {
   utl::info FLW 1002 "$cleared nets on pins without access points lost their wires."
 }
 
-detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITER) -verbose 1
+set last_pass {}
+if {[info exists ::env(ECO_DRT_END_ITER)] && $::env(ECO_DRT_END_ITER) ne ""} {
+  set last_pass [list -droute_end_iter $::env(ECO_DRT_END_ITER)]
+}
+detailed_route -output_drc $dir/route_drc.rpt {*}$last_pass -verbose 1
 write_db $::env(ECO_OUT)

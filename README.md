@@ -77,8 +77,10 @@ Open:
   routes against 100 ps, and hold repair after the tree 7,057 buffers, not
   the hundreds aimed at (the sections' overshoot of up to 42 ps is trimmed
   in the flow since the build).
-* The routed ECO still reads mode func alone; the shift mode's hold is
-  repaired nowhere in the flow.
+* Shift-mode hold is now repaired on the global routes and in the routed
+  ECO, both reading the two modes, and the ECO's router runs to its own
+  end. Both were tried on older databases only (run eco-both-modes); no
+  build has run them, nor the router.
 * The top's timing models have no arcs on the AXI ports (`axi_clk` starts
   inside the block).
 * The port budgets: the timer gives a port path no reconvergence credit,
