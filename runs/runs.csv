@@ -54,3 +54,4 @@ tile-signoff-freeze,2026-12-27,db86753 on the routed tile of tile-rebuild,ptt_ti
 top-tree-plan,2026-12-27,db86753 (flow of db86753; RTL frozen at db86753; tile of tile-rebuild),ptt_top,synthesis to global route with the tree of flow/top/clock_tree.tcl (make grt-top),-79.2,,-38.9,0,,,72012,trials a to i on the old placement; tree stage 7057 hold buffers skew 121.5 SS 80.2 FF; GRT 1708527 um no overflow 505 hold buffers; port_clock on GRT one corner a session: mean 640.2 SS skew 183.5 SS 128.5 FF track setup -2.9 hold +8.2 SS hold -38.9 FF cluster setup -43.0 SS; flat timing on GRT func SS setup -140.9 (561) hold +2.9 FF hold -13.4 (288); not routed in detail
 table-lanes,2026-12-27,26633f7 (RTL of 26633f7),ptt_top and ptt_tile,bench coverage mutants (signoff 1.6d),,,,,,,,curvature table lane probe in every run of the second bench and bench test=table_edges (twelfth run: every entry at both edges of both windows on every lane with non-zero bends and constants); 60 injected single-lane read data faults caught 60 (earlier runs 52); lane 2 entry 37 bit 12 fails test=sectors +probes (8 errors) and passes test=sectors; top 100%/99.76% and 29 of 30 + 20 of 20; tile 100%/100% and 30 of 30 + 20 of 20; S17 RTL fix open
 tile-signoff-freeze-s17,2026-12-27,2f36e95 on the routed tile of tile-rebuild,ptt_tile,whole sign-off run (signoff 1.6d),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 27 checks at the freeze with the registered write decision of the table copies
+eco-both-modes,2026-12-27,fe2104a on the routed top of top-route-rebuild (fill removed) and the global routes of top-tree-plan,ptt_top,ECO sessions up to the router and the shift hold step on the global routes (trial sessions; no build),-24.0,-85.1,-50.6,,,,,ECO session timing (new nets without wires): shift hold misses before 692 SS 2325 FF (2336 endpoints) of which 2096 get delay cells; 3849 cells (3731 func-only); after func setup SS -24.0 unchanged; hold func SS -29.6 FF -45.4; shift SS -30.0 at 173 FF -50.6 at 261 with only the track inputs and pointer_stale left (func-only ECO 8 more at FF: axi_wvalid -11.8); global routes: 231 shift cells; shift hold -40.9 to -26.7; func setup -91.0 unchanged; 260 track inputs left; router and sign-off not run
