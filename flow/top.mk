@@ -104,16 +104,16 @@ check-top-floorplan:
 
 .PHONY: cts-top grt-top drt-top route-top gds-top
 
-# Detailed routing runs in a script of its own on a pinned thread count, and
-# stops after the router's pass number TOP_DRT_END_ITER (counted from 0, so
-# 1 runs two passes). Its first pass on the top took about two hours and
-# left 43,254 markers (run top-route-second); a whole search did not
-# fit a session, so the first full pass ends after two passes, and the
-# markers left stand in the sign-off record. The router cannot go on from a
-# routed database, so it is a stage of its own: a session that stops during
-# it starts it again from the global route.
+# Detailed routing runs in a script of its own on a pinned thread count.
+# It runs to the router's own end (no marker left, or its 64 passes) unless
+# TOP_DRT_END_ITER names a last pass (counted from 0). On the placement of
+# the frozen RTL it ended with no marker after eight passes in 39 minutes on
+# 6 threads (run top-route-freeze); on the old placement the first pass
+# alone took two hours. The router cannot go on from a routed database, so
+# it is a stage of its own: a session that stops during it starts it again
+# from the global route.
 TOP_DRT_THREADS  ?= 12
-TOP_DRT_END_ITER ?= 1
+TOP_DRT_END_ITER ?=
 
 TOP_CTS_STAMP = top-cts --after top-place \
   --inputs $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/clock_repair.tcl $(TOP_ENV) \

@@ -55,5 +55,5 @@ top-tree-plan,2026-12-27,db86753 (flow of db86753; RTL frozen at db86753; tile o
 table-lanes,2026-12-27,26633f7 (RTL of 26633f7),ptt_top and ptt_tile,bench coverage mutants (signoff 1.6d),,,,,,,,curvature table lane probe in every run of the second bench and bench test=table_edges (twelfth run: every entry at both edges of both windows on every lane with non-zero bends and constants); 60 injected single-lane read data faults caught 60 (earlier runs 52); lane 2 entry 37 bit 12 fails test=sectors +probes (8 errors) and passes test=sectors; top 100%/99.76% and 29 of 30 + 20 of 20; tile 100%/100% and 30 of 30 + 20 of 20; S17 RTL fix open
 tile-signoff-freeze-s17,2026-12-27,2f36e95 on the routed tile of tile-rebuild,ptt_tile,whole sign-off run (signoff 1.6d),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 27 checks at the freeze with the registered write decision of the table copies
 bench-mutant-reset,2026-12-27,31f224b (RTL of 31f224b),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,second bench holds chip enable and write enable of every SRAM low from the fourth clk edge of a core reset until edge 5 of its release; survivor 8 (reset value of the bank write enable in g_bank[1]) caught by test=table_edges +probes; top 100%/99.76% and 30 of 30 + 20 of 20 (29 of 30 by the design's own bench which cannot see it at the ports); mutant planted by hand fails all 12 runs of the second bench and passes all 12 of the design's own
-views-axi-arcs,2026-12-27,this commit on the routed top of top-route-rebuild (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,timing models and hand-off SDC (make views at 2 threads),-24.0,,-102.0,,,,,func models now have AXI arcs to clk (80 of 113 axi_ bits as in shift) with axi_clk deleted in the model sessions; worst AXI setup -398.4 hold 637.3 clock-to-output up to 932.9 ps at SS; axi_aresetn setup -676.2 to -649.6 at SS; other 1909 arcs identical; models carry no derates; make check-model-arcs fails on the models of handoff-views; make views 9 min 10 s; slack figures are the func SS model session before the hold ECO
 eco-both-modes,2026-12-27,fe2104a on the routed top of top-route-rebuild (fill removed) and the global routes of top-tree-plan,ptt_top,ECO sessions up to the router and the shift hold step on the global routes (trial sessions; no build),-24.0,-85.1,-50.6,,,,,ECO session timing (new nets without wires): shift hold misses before 692 SS 2325 FF (2336 endpoints) of which 2096 get delay cells; 3849 cells (3731 func-only); after func setup SS -24.0 unchanged; hold func SS -29.6 FF -45.4; shift SS -30.0 at 173 FF -50.6 at 261 with only the track inputs and pointer_stale left (func-only ECO 8 more at FF: axi_wvalid -11.8); global routes: 231 shift cells; shift hold -40.9 to -26.7; func setup -91.0 unchanged; 260 track inputs left; router and sign-off not run
+views-axi-arcs,2026-12-27,e3f1235 on the routed top of top-route-rebuild (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,timing models and hand-off SDC (make views at 2 threads),-24.0,,-102.0,,,,,func models now have AXI arcs to clk (80 of 113 axi_ bits as in shift) with axi_clk deleted in the model sessions; worst AXI setup -398.4 hold 637.3 clock-to-output up to 932.9 ps at SS; axi_aresetn setup -676.2 to -649.6 at SS; other 1909 arcs identical; models carry no derates; make check-model-arcs fails on the models of handoff-views; make views 9 min 10 s; slack figures are the func SS model session before the hold ECO

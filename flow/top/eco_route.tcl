@@ -2,9 +2,10 @@
 # eco_route.tcl : the router on the top after its ECO
 # =============================================================================
 # openroad -threads N -exit flow/top/eco_route.tcl, with
-#   ECO_DIR          folder of the ECO stage, holding eco_placed.odb, the
-#                    database of flow/top/eco.tcl with the global routes of
-#                    the changed nets
+#   ECO_DIR          folder of the ECO stage
+#   ROUTE_IN         database with the global routes of the changed nets
+#                    (eco_placed.odb of flow/top/eco.tcl, or the clock
+#                    tuning's)
 #   ECO_OUT          database to write
 #   ECO_DRT_END_ITER the router's last pass, counted from 0; unset or empty,
 #                    the router runs to its own end
@@ -17,14 +18,14 @@
 # lists the pins named in that error in ECO_DIR/access_pins.txt, and the
 # wires of their nets are taken off here before the router runs again.
 
-foreach name {ECO_DIR ECO_OUT} {
+foreach name {ECO_DIR ROUTE_IN ECO_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "eco_route.tcl: $name is not set"
     exit 1
   }
 }
 set dir $::env(ECO_DIR)
-read_db $dir/eco_placed.odb
+read_db $::env(ROUTE_IN)
 
 set block [ord::get_db_block]
 if {[file exists $dir/access_pins.txt]} {

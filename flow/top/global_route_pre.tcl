@@ -10,11 +10,16 @@
 # point buffered their nets, and scan_en reached all 16,304 of its pins
 # straight from the port. The case analysis is lifted for one repair of the
 # design rules, which builds buffer trees on both nets, and the new cells are
-# legalized. The SDC is read afresh by every later stage.
+# legalized.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The case analysis goes back on at once. Left off, the repairs on the global
+# routes chased test-mode paths such as rst_n to trk_ready[3] through the
+# reset bypass (-614.2 ps, run eco-both-modes).
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_enable_loads [llength [$scan_enable_net getITerms]]
