@@ -3,7 +3,8 @@
 # =============================================================================
 # openroad -threads N -exit flow/top/clock_tune.tcl, with
 #   ECO_IN     routed database
-#   ECO_DIR    folder of this stage (extracted_tree.spef, clock_tune.txt)
+#   ECO_SPEF   parasitics extracted from ECO_IN
+#   ECO_DIR    folder of this stage (clock_tune.txt)
 #   ECO_OUT    database to write, with the changed nets globally routed
 #   ECO_SDC    functional constraints of the top
 #   FLOW_HOME, TILE_VIEWS
@@ -19,7 +20,7 @@
 
 source [file dirname [info script]]/eco_common.tcl
 
-eco_require ECO_IN ECO_DIR ECO_OUT ECO_SDC FLOW_HOME TILE_VIEWS
+eco_require ECO_IN ECO_SPEF ECO_DIR ECO_OUT ECO_SDC FLOW_HOME TILE_VIEWS
 set dir $::env(ECO_DIR)
 file mkdir $dir
 
@@ -29,19 +30,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set section_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
-# Extraction, unless TUNE_SPEF names one of this database
-if {[info exists ::env(TUNE_SPEF)] && $::env(TUNE_SPEF) ne ""} {
-  read_spef $::env(TUNE_SPEF)
-} else {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $dir/extracted_tree.spef
-  read_spef $dir/extracted_tree.spef
+# The parasitics come from a session of their own (flow/top/eco_extract.tcl).
+# Extracted in this session, whose database is written, the wires came out
+# in a form that the router could not read again: 4,076,013 markers in its
+# first pass, broken nets and a crash (run top-route-freeze).
+set spef $::env(ECO_SPEF)
+if {![file readable $spef]} {
+  utl::error FLW 1138 "$spef cannot be read."
 }
-eco_constrain
+eco_load_timing func $spef
 sta::worst_slack_cmd max
 
 # -----------------------------------------------------------------------------

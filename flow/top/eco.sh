@@ -6,9 +6,10 @@
 # ECO_THREADS, FLOW_HOME, TILE_VIEWS, and optionally ECO_DRT_END_ITER (the
 # scripts say what each is).
 #
-# 0. flow/top/clock_tune.tcl sizes each clock region's section again on the
-#    extracted routes, and flow/top/eco_route.tcl routes the changed clock
-#    nets; the rest of the stage works on that database.
+# 0. flow/top/eco_extract.tcl extracts the routed top, flow/top/clock_tune.tcl
+#    sizes each clock region's section again on those parasitics, and
+#    flow/top/eco_route.tcl routes the changed clock nets; the rest of the
+#    stage works on that database.
 # 1. flow/top/eco_extract.tcl, at the slow corner, extracts the routed wires
 #    and lists functional setup slack and the hold misses of both modes; at
 #    the fast corner it lists the hold misses of shift mode.
@@ -52,7 +53,11 @@ route() {
 }
 
 # Clock sections
-ECO_OUT=$ECO_DIR/tune_placed.odb openroad -threads 4 -no_init -exit "$here/clock_tune.tcl" \
+ECO_CORNER=slow openroad -threads 4 -no_init -exit "$here/eco_extract.tcl" \
+  > "$ECO_DIR/extract_routed.log" 2>&1 || {
+  echo "eco.sh: the extraction of the routed top failed, see $ECO_DIR/extract_routed.log" >&2; exit 1; }
+mv "$ECO_DIR/extracted.spef" "$ECO_DIR/extracted_routed.spef"
+ECO_SPEF=$ECO_DIR/extracted_routed.spef ECO_OUT=$ECO_DIR/tune_placed.odb openroad -threads 4 -no_init -exit "$here/clock_tune.tcl" \
   > "$ECO_DIR/clock_tune.log" 2>&1 || {
   echo "eco.sh: the clock tuning failed, see $ECO_DIR/clock_tune.log" >&2; exit 1; }
 route "$ECO_DIR/tune_placed.odb" "$ECO_DIR/tuned.odb" tune_route
