@@ -49,7 +49,7 @@ TOP_PLACE_HOOKS := flow/top/global_place_pre.tcl flow/top/global_place.tcl \
 TOP_GPL_STAMP = top-gpl --after top-floorplan --inputs $(TOP_COMMON) $(TOP_PLACE_HOOKS) $(TOP_ENV) \
   --outputs $(TOP_WORK)/global_placed.odb
 TOP_PLACE_STAMP = top-place --after top-floorplan --inputs $(TOP_COMMON) $(TOP_PLACE_HOOKS) $(TOP_ENV) \
-  --outputs $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/scan_chains.txt
+  --outputs $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -92,7 +92,6 @@ place-top: floorplan-top
 	  $(TOP_ORFS) do-place && \
 	  cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/global_placed.odb && \
 	  cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb && \
-	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt && \
 	  $(STAGE) done $(TOP_PLACE_STAMP); }
 
 check-top-floorplan:
@@ -116,8 +115,9 @@ TOP_DRT_THREADS  ?= 12
 TOP_DRT_END_ITER ?=
 
 TOP_CTS_STAMP = top-cts --after top-place \
-  --inputs $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/clock_repair.tcl $(TOP_ENV) \
-  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+  --inputs $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/scan_order.tcl \
+  flow/top/clock_repair.tcl scripts/check_scan_chains.py $(TOP_ENV) \
+  --outputs $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_WORK)/scan_chains.txt
 TOP_GRT_STAMP = top-grt --after top-cts \
   --inputs $(TOP_COMMON) flow/top/global_route_pre.tcl flow/top/global_route_post.tcl \
   flow/top/hold_cells.tcl scripts/asap7_sta.tcl $(TOP_ENV) \
@@ -139,6 +139,9 @@ cts-top: place-top
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/cts.tcl RUN_LOG_NAME_STEM=4_1_cts && \
 	  cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb && \
 	  cp $(TOP_RESULTS)/4_cts.odb $(TOP_WORK)/cts.odb && \
+	  openroad -threads 1 -python -exit scripts/check_scan_chains.py $(TOP_RESULTS)/4_cts.odb \
+	    $(TOP_RESULTS)/scan_chains.txt && \
+	  cp $(TOP_RESULTS)/scan_chains.txt $(TOP_WORK)/scan_chains.txt && \
 	  $(STAGE) done $(TOP_CTS_STAMP); }
 
 grt-top: cts-top
