@@ -78,25 +78,27 @@ named by their plusargs, as in ``design.json``.
                                                                  (flow/top/cts_pre.tcl, cts_repair.tcl); gates
                                                                  of larger nets stay on the macro tree
    S10   serious   the top's detailed routing takes about two    small gated nets get no tree; the west end     top-route-west: 3,838 markers
-                   hours a pass and left 43,254 markers after    zone is held at 60% of the target density for  after two passes; top-rebuild:
-                   its first: the west end zone packs 208        global placement                               3,659, most in the west end
-                   BUFx12 and 96 clock gates of the curvature    (flow/top/global_place_pre.tcl); at the        zone and the spine; the table
-                   table into 200 um2, since every gated net     cause, the curvature table holds one copy for  copies: bench, coverage and
-                   gets a three-buffer tree of its own; later,   each reader, so that every entry has one       mutants pass (a8491a8), placed
-                   the table's read multiplexer itself (each of  reader (RTL of a8491a8, spec section 5.2)      and globally routed in run
-                   the 1,280 entry bits read by five 64-way                                                     top-tree-plan; detailed
-                   multiplexers in one corner) crowds M2 to M4                                                  routing not yet run: open
-   S11   serious   the worst flat hold misses are scan inputs    the top's tree is built to a plan (spec        run top-tree-plan: on the old
-                   whose chain neighbour hangs on another        section 4.2, flow/top/clock_tree.tcl): clk on  placement, mean register
-                   branch of the tree; after the hold ECO, port  the north edge above the middle of the spine,  arrival 616 ps at SS (843.7),
-                   paths remain: track inputs miss hold at FF,   a trunk to one tap a column, local trees with  skew across the hierarchy
-                   cluster inputs setup at SS, since the tree's  clock gates cloned per cluster and levelled    124.6 ps at SS and 81.0 ps at
-                   insertion of about 840 ps at SS carries the   by their measured latency, and port-fed        FF (342.7 ps SS before), track
-                   5% derates                                    registers on their own roots; hold is also     inputs setup +128.0 and hold
-                                                                 repaired on the global routes. The timer       -88.6 ps at SS before repair;
-                                                                 gives a port path no reconvergence credit, so  open
-                                                                 the derates act on the whole insertion and a
-                                                                 shorter tile tree is the next step
+                   hours a pass and left 43,254 markers after    zone is held at 60% of the target density for  after two passes; the table
+                   its first: the west end zone packs 208        global placement                               copies: bench, coverage and
+                   BUFx12 and 96 clock gates of the curvature    (flow/top/global_place_pre.tcl); at the        mutants pass (a8491a8); run
+                   table into 200 um2, since every gated net     cause, the curvature table holds one copy for  top-route-freeze: the router
+                   gets a three-buffer tree of its own; later,   each reader, so that every entry has one       ends with no marker after
+                   the table's read multiplexer itself (each of  reader (RTL of a8491a8, spec section 5.2)      eight passes (25 minutes on 12
+                   the 1,280 entry bits read by five 64-way                                                     threads at the freeze), and
+                   multiplexers in one corner) crowds M2 to M4                                                  sign-off's routing check and
+                                                                                                                LVS pass on the routed top
+                                                                                                                after its ECO (run
+                                                                                                                top-signoff-freeze)
+   S11   serious   the worst flat hold misses are scan inputs    the top's tree is built to a plan (spec        run top-tree-plan (tree); run
+                   whose chain neighbour hangs on another        section 4.2, flow/top/clock_tree.tcl) with     top-scan-order: hold cells
+                   branch of the tree; after the hold ECO, port  hold also repaired on the global routes; each  after the tree 7,253 to 1,288,
+                   paths remain: track inputs miss hold at FF,   region's section is matched again on the       of them on scan inputs 6,138
+                   cluster inputs setup at SS, since the tree's  routed wires (flow/top/clock_tune.tcl); the    to 272; run
+                   insertion of about 840 ps at SS carries the   scan chains are ordered by clock leaf after    top-signoff-freeze: cluster
+                   5% derates                                    the tree (flow/top/scan_order.tcl). The timer  inputs pass, track inputs miss
+                                                                 gives a port path no reconvergence credit, so  hold by 13.2 ps at FF at 255
+                                                                 the derates act on the whole insertion and a   registers; open
+                                                                 shorter insertion is the next step
    S12   serious   in shift mode the path from rst_n to          the path from a reset to a quiet output keeps  run top-slack-sdc (output
                    res_valid and res_end, through the east       the whole shift period (10 ns), as in func it  setup in shift passes)
                    reset stage's mask, got the reset bound of 4  keeps the whole core period

@@ -14,88 +14,91 @@ an AXI4-Lite register file.
 
 ![The routed top, 768.1 x 379.9 um: M2 and M3 from its GDS with the tile's GDS merged](doc/images/ptt_top_routed.png)
 
-The picture is the routed top of run top-rebuild after its ECO (flow of
-51d70ba, RTL of 6aa82d6), drawn from its GDS by `scripts/gds_picture.py`:
-the sixteen tiles, the SRAMs (white) in the spine, and the west end zone
-at the left. The top built this session on the new RTL and clock tree
-(run top-tree-plan) is not yet routed in detail.
+The picture is the routed top of the frozen RTL after its ECO (run
+top-route-freeze, flow of 29359eb), drawn from its GDS by
+`scripts/gds_picture.py`: the sixteen tiles, the SRAMs (white) in the
+spine, and the west end zone at the left.
 
 ## Status
 
-The tile passed a whole sign-off run (SIGNOFF PASS, 26 checks, run
-tile-signoff-rebuild at commit c1664dc) and again at the freeze commit
-(run tile-signoff-freeze, 27 checks with the die-area goal). The top is not signed off: its last whole run was
-SIGNOFF OPEN (run top-signoff-eco), and what stays open is listed in
-`signoff/pending`. Figures below come from the commit and run named in
-each row; `runs/runs.csv` lists every run and `runs/history.md` the
-earlier status and pictures.
+The tile passed a whole sign-off run (SIGNOFF PASS, 27 checks) at the
+freeze commit (run tile-signoff-freeze). The top is not signed off. Its
+routed database of the frozen RTL passes every layout and logic check of
+sign-off that was run on it (run top-signoff-freeze, three runs with
+`--only`, not a whole run): routing with no violation, LVS with no short,
+clocks, equivalence, the RTL match, the netlist simulations, drop and the
+constraints checks. Setup and hold still miss at a few hundred endpoints
+and 40 pins exceed the slew limit, and the deck's result is in the row
+below; `signoff/pending` lists what stays open. Figures come from the
+commit and run named in each row; `runs/runs.csv` lists every run and
+`runs/history.md` the earlier status and pictures.
 
 | Target | Requirement | Current figure | Run, commit |
 |---|---|---|---|
-| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -79.2 ps on the global routes of the new build (into `g_tile[0]`), routed top of the old build -37.5 ps | tile-signoff-freeze; top-tree-plan, db86753 (global routes, one corner a session); top-rebuild |
-| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top -38.9 ps on the global routes (track inputs), routed top of the old build -45.5 ps | tile-signoff-freeze; top-tree-plan; top-rebuild |
-| skew across the hierarchy | at most 100 ps | miss: 183.5 ps at SS and 128.5 ps at FF on the global routes (121.5 and 80.2 ps at the tree stage), against 342.7 ps at SS on the old tree | top-tree-plan; top-rebuild |
-| track inputs, 580 ps in and out | slack >= 0 | setup -2.9 ps and hold +8.2 ps at SS, hold -38.9 ps at FF, on the global routes (old tree: a window of about 18 ps at SS) | top-tree-plan |
-| cluster inputs, 400 ps | slack >= 0 | setup -43.0 ps at SS on the global routes | top-tree-plan |
-| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`, 74 before the result lanes were shared) | result-lanes, c6c1399 |
+| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -23.2 ps at 32 endpoints (bank `slip_pulse` from the cluster ingress; -52.1 ps on the old build) | tile-signoff-freeze; top-signoff-freeze, 29359eb |
+| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top -13.2 ps at 255 endpoints, all track input registers (-41.4 ps at 272 on the old build); SS passes, TT -1.2 ps at 14; shift -12.0 ps at FF | tile-signoff-freeze; top-signoff-freeze |
+| skew across the hierarchy | at most 100 ps | miss: 172.4 ps at SS and 126.1 ps at FF on the routed top after its sections were matched (234.4 and 162.8 ps on the routed trial without them) | top-signoff-freeze; top-route-freeze |
+| track inputs, 580 ps in and out | slack >= 0 | hold -13.2 ps at FF (the window left by the derates on the whole insertion, review finding S11); setup +7.6 ps and hold +18.2 ps at SS | top-signoff-freeze |
+| cluster inputs, 400 ps | slack >= 0 | setup +4.4 ps and hold +10.5 ps at SS | top-signoff-freeze |
+| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | result-lanes, c6c1399 |
 | bank read to comparator input | at most 4 cycles | 3 cycles on every read | bench-probes (second bench, every run) |
 | tile result port to output port | at most 5 cycles | 5 cycles without contention | bench-probes |
 | tile outline and utilization | about 1:2, 58% | 69.228 x 137.970 um; 57.8% placed, 62.7% final | tile-signoff-rebuild |
 | top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-top-floorplan` |
-| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 71,629 at the freeze (72,012 at db86753, the build of this session; size passes, ceiling 112,000) | tile-signoff-freeze; 38c9fc4; top-tree-plan |
+| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 71,629 at the freeze (size passes, ceiling 112,000), 87,574 placed; 656,661 over all levels | tile-signoff-freeze; top-signoff-freeze |
+| detailed routing | no violation | router: no marker after eight passes, 25 minutes on 12 threads; sign-off's rule check: no violation | top-route-freeze; top-signoff-freeze |
+| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored (run handoff-views); top LVS: no short (946 on the old build) | top-signoff-freeze |
 | SLVT share | at most 28% of cells | tile 17.4%; top 8.1% (routed top of top-eco-first) | `make check-targets` |
-| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.47% (VDD) | tile-signoff-rebuild; top-route-third |
-| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS: 946 shorts (open) | handoff-views; top-rebuild |
-| tile-to-top timing at every position | positive slack | miss: on the global routes of the new build, setup into every tile at SS (-22.4 to -140.9 ps) and hold at 5 positions at FF (worst -12.2 ps); 12 of 16 positions on the routed old build | top-tree-plan (flat timing); handoff-views |
-| clock pin slew at TT | at most 60 ps | tile 32 ps; top: 937 pins over on the routed old build, not yet measured on the new tree | tile-signoff-freeze; top-rebuild |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 29 of 30 and 20 of 20; tile 100% and 100%, 30 of 30 and 20 of 20 | result-lanes, c6c1399 |
+| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.39% (9.7 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-freeze |
+| tile-to-top timing at every position | positive slack | miss: flat timing on the routed top, setup into 8 of 16 positions at SS (worst -62.5 ps, tile 1); hold positive at every position at SS and FF | top-signoff-freeze (`make flat-timing`, func) |
+| clock pin slew at TT | at most 60 ps | tile 32 ps; top 55.8 ps, sign-off's clocks check passes (937 pins over on the old build) | tile-signoff-freeze; top-signoff-freeze |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20 (29 of 30 by the design's own bench, which cannot see the survivor at the ports); tile 100% and 100%, 30 of 30 and 20 of 20 | bench-mutant-reset, 97ac821; result-lanes |
 
 Closed:
 
 * The tile, signed off; its flow repeats exactly from an empty folder.
-* The RTL at full size, with the curvature table in one copy for each
-  reader (commit a8491a8) and the result lanes shared at the east
-  concentrator (commit c6c1399, 42 cycles an event in the worst lane
-  group), the copies written from one registered decision (38c9fc4), and
-  its bench, coverage and mutants, with the fixed latencies and each
-  extrapolator lane's table reads checked in every run of a second bench
-  (runs bench-probes and table-lanes).
+* The RTL at full size, frozen at 2f36e95, and its bench, coverage and
+  mutants, with the fixed latencies, each extrapolator lane's table reads
+  and the SRAM enables under reset checked in every run of a second bench
+  (runs bench-probes, table-lanes and bench-mutant-reset).
 * The top's clock tree as a designed structure, built by the project's
-  own script with `clk` in the middle of the north edge (its figures are
-  open, below).
+  own script with `clk` in the middle of the north edge, and each region's
+  section matched again on the routed wires (`flow/top/clock_tune.tcl`).
+* Detailed routing of the top to the router's end, with no marker, and
+  the west end zone's congestion (review finding S10) gone with the table
+  copies: sign-off's routing check and LVS pass.
+* Hold repair of both modes on the global routes and in the routed ECO,
+  whose router runs to its end.
 * The hand-off views (`make views`), the integration notes and the
   tile-to-top timing report (`make tile-top-timing`), with AXI arcs in the
   top's timing models (run views-axi-arcs).
 
 Open:
 
-* The top is not routed in detail or signed off on the new RTL and tree:
-  this session built it through global routing (no overflow, 1,708,527 um)
-  to judge the tree, with the figures above.
-* The top must be built again on the freeze commit 2f36e95 (the copies'
-  registered write decision came after this session's build).
-* The tree's aims: skew across the hierarchy 183.5 ps at SS on the global
-  routes against 100 ps, and hold repair after the tree 7,057 buffers, not
-  the hundreds aimed at (the sections' overshoot of up to 42 ps is trimmed
-  in the flow since the build).
-* Shift-mode hold is now repaired on the global routes and in the routed
-  ECO, both reading the two modes, and the ECO's router runs to its own
-  end. Both were tried on older databases only (run eco-both-modes); no
-  build has run them, nor the router.
-* The port budgets: the timer gives a port path no reconvergence credit,
-  so the derates act on the whole insertion; the tile's tree is deeper
-  than its register count needs, and shortening it is the next step.
-* `make signoff` has not yet run end to end in one go.
+* Timing of the top: setup at SS at 32 endpoints (-23.2 ps), hold of the
+  track input registers at FF (-13.2 ps at 255), and 40 slew pins.
+* The skew across the hierarchy (172.4 ps at SS): its ends are the SRAM
+  clock pins, two levels early by design, and the spread of the gated
+  registers inside a region, whose clock gates were levelled on placement
+  estimates; the tile's own spread (71.7 ps at SS) counts in full.
+* The track input window (review finding S11): the timer gives a port
+  path no reconvergence credit, so the derates act on the whole insertion
+  of about 610 ps at SS; a shorter tile tree and a lower top insertion are
+  what remain.
+* The scan chains ordered by clock leaf in the tree stage (run
+  top-scan-order, merged at f47377b) took the tree stage's hold cells from
+  7,253 to 1,288 and its setup from -29.1 to -12.4 ps; the top built with
+  them is through the tree stage and not yet routed, so the figures above
+  are from the flow of 29359eb.
+* The top's whole sign-off run, `make signoff` end to end and release 1.0.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2f36e95, which holds the curvature table's
 copies (a8491a8, review finding S10), the shared result lanes (c6c1399,
 finding S15) and the copies' registered write decision (38c9fc4, finding
-S17); the change before them was at 6aa82d6. The top built this session
-(run top-tree-plan) is on the RTL of db86753, before the last of these.
-The outlines are those of the freeze, and sign-off bounds the die area by
-them.
+S17). The top of run top-route-freeze is built on it. The outlines are
+those of the freeze, and sign-off bounds the die area by them.
 
 | Level | Die (um) | Die area goal (um2) |
 |---|---|---|
@@ -139,7 +142,7 @@ on both levels. Other targets:
 | `make tile` | tile to GDS, ECO and views at three corners, `build/ptt_tile/` |
 | `make place-top` | top synthesis and placement on the tile views, `build/ptt_top/` |
 | `make cts-top grt-top drt-top route-top gds-top` | the top's clock tree (`flow/top/clock_tree.tcl`), global and detailed routing, fill, and final database and GDS with the tile's GDS merged |
-| `make eco-top` | the hold ECO on the router's output (`flow/top_eco.mk`), then fill, final database and GDS in `build/ptt_top/eco/final.*`, which sign-off and the project's scripts read |
+| `make eco-top` | on the router's output (`flow/top_eco.mk`): each clock region's section matched on the extracted routes, the hold ECO of both modes, the router to its end after each, then fill, final database and GDS in `build/ptt_top/eco/final.*`, which sign-off and the project's scripts read |
 | `make signoff` | both levels to GDS stage by stage, `signoff run` on each, the project's scripts, the hand-off views and the tile-to-top report; fails if either run ends SIGNOFF FAIL or ERROR (SIGNOFF OPEN exits 0). Started again after a stop, it goes on at the first stage whose stamp does not hold; `make signoff-clean` first rebuilds from nothing |
 | `make stage-drop STAGE_NAME=top-drt` | drops one stage's stamp, so that the stage runs again |
 | `make check-tile-floorplan check-top-floorplan` | floorplan and scan targets of each level |
