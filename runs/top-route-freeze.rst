@@ -214,7 +214,8 @@ session and wrote its database from there; the router then read
 (``checkConnectivity break``) and crashed. No cell had moved (a compare of
 both databases), so the extraction had left the wires in a form the
 router could not read. The extraction now runs in a session of its own
-(29359eb), as it always did for the hold ECO.
+(29359eb), as it always did for the hold ECO. Given a SPEF that cannot
+be read, the tuning stops with FLW-1138 (tried on the tuned database).
 
 The routed clock of the frozen RTL, before and after its sections were
 matched (``scripts/port_clock.tcl`` on the router's output and on the

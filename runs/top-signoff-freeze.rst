@@ -91,7 +91,7 @@ Flat timing
 
 ``make -k -j 2 flat-timing`` with ``TOP_SIGNOFF`` at this run's folder and
 ``TILE_SIGNOFF`` at the tile's sign-off run (``scripts/flat_timing.tcl``,
-both netlists, each tile copy with its own SPEF), mode func:
+both netlists, each tile copy with its own SPEF), both modes:
 
 .. code-block:: text
 
@@ -103,6 +103,12 @@ both netlists, each tile copy with its own SPEF), mode func:
    func FF  FAIL  hold       worst -1.2 ps, 2 failing endpoints
    func FF  PASS  boundary   worst setup 384.3 ps, worst hold 1.5 ps, 0 negative of 64 tile, direction and check figures
    func FF  FAIL  skew       126.2 ps over 94803 sinks, limit 100.0 ps
+   shift SS PASS  setup      worst 2321.9 ps, 0 failing endpoints
+   shift SS PASS  hold       worst 8.2 ps, 0 failing endpoints
+   shift SS PASS  boundary   worst setup 5563.2 ps, worst hold 21.4 ps, 0 negative of 64 tile, direction and check figures
+   shift FF PASS  setup      worst 3052.2 ps, 0 failing endpoints
+   shift FF FAIL  hold       worst -1.2 ps, 2 failing endpoints
+   shift FF PASS  boundary   worst setup 5738.6 ps, worst hold 1.5 ps, 0 negative of 64 tile, direction and check figures
 
 Setup into the tiles misses at SS at 8 positions (tiles 0, 1, 2, 6, 7,
 12, 14 and 15; worst -62.5 ps into tile 1 through the tile's own input
@@ -110,4 +116,7 @@ hold cell ``hold5846``), where the tile's timing view, with which sign-off
 times the top, gives at most -23.2 ps for the whole top: the launching top
 registers in columns 1 to 3 and 6 to 7 arrive up to 728 ps, and the
 concentrators' result paths end in the tiles' ``pending`` registers.
-Hold at every position is positive at both corners.
+Hold at every position is positive at both corners. The two hold misses
+of -1.2 ps at FF lie inside the top, and were not read further. Flat
+timing reads hold at the track inputs better than sign-off does (-13.2 ps
+at 255 endpoints there); the cause of the difference was not examined.
