@@ -241,7 +241,11 @@ levels before the registers, which is the planned SRAM offset.
 The tile's registers arrive at its pin plus its own insertion, which is
 part of the depth of every top register. A local tree whose mean arrival
 is earlier than the tiles' gets a few buffers between its tap and its
-root. Insertion counts twice at the ports: a port budget runs from the
+root. Those sections are sized on placement estimates when the tree is
+built, and sized again on the extracted wires once the top is routed,
+before the hold ECO. After the tree is built, each scan chain is ordered
+so that consecutive registers share a clock leaf where they can, since a
+hop between leaves needs hold delay. Insertion counts twice at the ports: a port budget runs from the
 clock edge of a reference register near the mean arrival to the port
 register, and the timer gives such an input delay no credit for the clock
 path that the two share, so the 5% derates act on both registers' whole

@@ -82,7 +82,7 @@ output_ns = [0.0, 4.0]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by the flow after placement"
+reason = "scan chains are stitched by the flow after placement and ordered by clock leaf after the tree"
 
 # Crossings
 [[crossing]]
