@@ -164,3 +164,30 @@ timing, the scan shift simulation of ``scripts/scan_shift/run.sh`` on
 the re-ordered netlist, and sign-off were not run. The stages ran through
 the ORFS target directly and not through ``make cts-top``, and no view
 files were built.
+
+The build with the chains ordered
+---------------------------------
+
+The top was then built again from the tree stage in ``build/ptt_top``
+(``make grt-top`` and ``make drt-top`` at f47377b, 8 and 12 threads, with
+sign-off runs of run top-signoff-freeze on the machine at the same time).
+The stamps of synthesis, floorplan and placement were written again by
+hand after the merge changed ``flow/top.mk`` (they held with its earlier
+content). The tree stage gave the figures above again (943 insertion
+points, setup -12.41 ps, hold -19.39 ps). Against the build of run
+top-route-freeze, on the global routes and in detailed routing:
+
+.. code-block:: text
+
+                                        placed order     ordered by clock leaf
+   global routes: wire                  1,718,630 um     1,763,621 um
+   func setup after repair, SS          -45.13 ps        -31.13 ps
+   func TNS after repair                -2,385.9 ps      -331.8 ps
+   func hold after repair               +5.02 ps         +5.02 ps
+   hold cells on the global routes      423              275
+   shift hold cells / endpoints left    168 / 255        338 / 1
+   shift hold after, FF                 -17.86 ps        -12.12 ps
+   router passes to no marker           8 (24:42)        7 (26:59)
+   routed wire                          1,522,491 um     1,568,513 um
+
+The ECO stage and sign-off were not run on this build in this session.
