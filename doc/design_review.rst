@@ -84,11 +84,11 @@ named by their plusargs, as in ``design.json``.
                    table into 200 um2, since every gated net     cause, the curvature table holds one copy for  top-route-freeze: the router
                    gets a three-buffer tree of its own; later,   each reader, so that every entry has one       ends with no marker after
                    the table's read multiplexer itself (each of  reader (RTL of a8491a8, spec section 5.2)      eight passes (25 minutes on 12
-                   the 1,280 entry bits read by five 64-way                                                     threads at the freeze), and
-                   multiplexers in one corner) crowds M2 to M4                                                  sign-off's routing check and
-                                                                                                                LVS pass on the routed top
-                                                                                                                after its ECO (run
-                                                                                                                top-signoff-freeze)
+                   the 1,280 entry bits read by five 64-way                                                     threads at the freeze); run
+                   multiplexers in one corner) crowds M2 to M4                                                  top-signoff-freeze: sign-off's
+                                                                                                                routing check and LVS pass,
+                                                                                                                and the deck finds 1 marker
+                                                                                                                (702 on the old build)
    S11   serious   the worst flat hold misses are scan inputs    the top's tree is built to a plan (spec        run top-tree-plan (tree); run
                    whose chain neighbour hangs on another        section 4.2, flow/top/clock_tree.tcl) with     top-scan-order: hold cells
                    branch of the tree; after the hold ECO, port  hold also repaired on the global routes; each  after the tree 7,253 to 1,288,

@@ -59,5 +59,5 @@ top-scan-order,2026-12-27,0225715 on the placed database of the freeze (RTL 2f36
 eco-both-modes,2026-12-27,fe2104a on the routed top of top-route-rebuild (fill removed) and the global routes of top-tree-plan,ptt_top,ECO sessions up to the router and the shift hold step on the global routes (trial sessions; no build),-24.0,-85.1,-50.6,,,,,ECO session timing (new nets without wires): shift hold misses before 692 SS 2325 FF (2336 endpoints) of which 2096 get delay cells; 3849 cells (3731 func-only); after func setup SS -24.0 unchanged; hold func SS -29.6 FF -45.4; shift SS -30.0 at 173 FF -50.6 at 261 with only the track inputs and pointer_stale left (func-only ECO 8 more at FF: axi_wvalid -11.8); global routes: 231 shift cells; shift hold -40.9 to -26.7; func setup -91.0 unchanged; 260 track inputs left; router and sign-off not run
 views-axi-arcs,2026-12-27,e3f1235 on the routed top of top-route-rebuild (RTL 6aa82d6; tile of tile-signoff-rebuild),ptt_top,timing models and hand-off SDC (make views at 2 threads),-24.0,,-102.0,,,,,func models now have AXI arcs to clk (80 of 113 axi_ bits as in shift) with axi_clk deleted in the model sessions; worst AXI setup -398.4 hold 637.3 clock-to-output up to 932.9 ps at SS; axi_aresetn setup -676.2 to -649.6 at SS; other 1909 arcs identical; models carry no derates; make check-model-arcs fails on the models of handoff-views; make views 9 min 10 s; slack figures are the func SS model session before the hold ECO
 top-route-freeze,2026-12-27,29359eb (RTL frozen at 2f36e95; tile of tile-signoff-freeze),ptt_top,synthesis to GDS: tree and global routes (8 threads); detailed routing to its end (12 threads); ECO with clock sections matched on the routes and hold of both modes,-23.0,,,0,0,,71629,trial on the db86753 global routes: router 0 markers after 8 passes in 38 min on 6 threads; freeze: router 0 markers after 8 passes in 25 min on 12 threads; clock_tune 9 added 3 removed; hold ECO 383 cells 263 left (track inputs); routed and tuned clock skew 172.4 SS 126.1 FF (234.4 / 162.8 on the untuned trial); tree stage 7253 hold cells; global routes case analysis fixed (bcf1bf4)
-top-signoff-freeze,2026-12-27,29359eb on the routed top of top-route-freeze,ptt_top,sign-off in three --only runs (signoff 1.6d): layout logic timing; drc; gatesim,-23.2,-207.9,-13.2,,,291792,71629,routing lvs clocks pass (their pending rows removed); slack open: setup -23.2 ps at 32 (SS) hold -13.2 ps at 255 (FF) all track inputs; shift hold -12.0 ps FF; slew 40 pins at SS; ir 1.39%; power 287.2 mW; gatesim passes; flat timing func: SS setup -62.5 (68) into 8 of 16 tiles; FF hold -1.2 (2); skew 172.4 SS 126.2 FF; deck in the record
+top-signoff-freeze,2026-12-27,29359eb on the routed top of top-route-freeze,ptt_top,sign-off in three --only runs (signoff 1.6d): layout logic timing; drc; gatesim,-23.2,-207.9,-13.2,,,291792,71629,routing lvs clocks pass (their pending rows removed); slack open: setup -23.2 ps at 32 (SS) hold -13.2 ps at 255 (FF) all track inputs; shift hold -12.0 ps FF; slew 40 pins at SS; ir 1.39%; power 287.2 mW; gatesim passes; flat timing func: SS setup -62.5 (68) into 8 of 16 tiles; FF hold -1.2 (2); skew 172.4 SS 126.2 FF; drc 1 marker (V1.S.2) on 586 of 2926 windows
 top-order-route,2026-12-27,f47377b (RTL frozen at 2f36e95; tile of tile-signoff-freeze),ptt_top,tree stage with the chains ordered by clock leaf; global routes; detailed routing to its end (make grt-top drt-top),-31.13,-331.8,5.02,0,0,,71629,tree stage 1288 hold cells (7253 placed order); global routes 275 hold cells and 338 shift hold cells with 1 endpoint left (423 / 168 / 255); router 0 markers after 7 passes in 27 min on 12 threads; 1568513 um; ECO and sign-off not run

@@ -79,6 +79,21 @@ delay at FF would take more setup at SS than the path has (the ECO's list,
 ``build/ptt_top/eco/unmended.txt``, 263 endpoints). The setup misses start
 at the cluster ingress's ``sector_event`` registers and end in the banks.
 
+The deck
+--------
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 5374 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances-both with a 5 nm M2 end-cap : 23nm' at (586.50, 154.27) in ptt_top; stock blocks have none
+           note: the deck ran on 586 of the die's 2926 windows; --seed draws others
+           note: 328128 markers lie in 20 rules that stock blocks break too, and are not judged
+
+One marker of one rule is left, against 702 markers of 13 rules on the
+old build (run top-signoff-eco), 389 of which lay in the west end zone.
+The deck ran on a draw of 586 windows, as before; the marker's nets were
+not read.
+
 Netlist simulations
 -------------------
 

@@ -27,9 +27,8 @@ routed database of the frozen RTL passes every layout and logic check of
 sign-off that was run on it (run top-signoff-freeze, three runs with
 `--only`, not a whole run): routing with no violation, LVS with no short,
 clocks, equivalence, the RTL match, the netlist simulations, drop and the
-constraints checks. Setup and hold still miss at a few hundred endpoints
-and 40 pins exceed the slew limit, and the deck's result is in the row
-below; `signoff/pending` lists what stays open. Figures come from the
+constraints checks. Setup and hold still miss at a few hundred endpoints,
+40 pins exceed the slew limit and the deck finds one marker; `signoff/pending` lists what stays open. Figures come from the
 commit and run named in each row; `runs/runs.csv` lists every run and
 `runs/history.md` the earlier status and pictures.
 
@@ -47,6 +46,7 @@ commit and run named in each row; `runs/runs.csv` lists every run and
 | top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-top-floorplan` |
 | cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 71,629 at the freeze (size passes, ceiling 112,000), 87,574 placed; 656,661 over all levels | tile-signoff-freeze; top-signoff-freeze |
 | detailed routing | no violation | router: no marker after eight passes, 25 minutes on 12 threads; sign-off's rule check: no violation | top-route-freeze; top-signoff-freeze |
+| DRC deck | nothing beyond a stock block's classes | 1 marker (V1.S.2) on a draw of 586 of 2,926 windows (702 markers of 13 rules on the old build) | top-signoff-freeze |
 | one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored (run handoff-views); top LVS: no short (946 on the old build) | top-signoff-freeze |
 | SLVT share | at most 28% of cells | tile 17.4%; top 8.1% (routed top of top-eco-first) | `make check-targets` |
 | static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.39% (9.7 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-freeze |
@@ -76,7 +76,8 @@ Closed:
 Open:
 
 * Timing of the top: setup at SS at 32 endpoints (-23.2 ps), hold of the
-  track input registers at FF (-13.2 ps at 255), and 40 slew pins.
+  track input registers at FF (-13.2 ps at 255), and 40 slew pins; one
+  DRC marker (V1.S.2).
 * The skew across the hierarchy (172.4 ps at SS): its ends are the SRAM
   clock pins, two levels early by design, and the spread of the gated
   registers inside a region, whose clock gates were levelled on placement
@@ -88,8 +89,8 @@ Open:
 * The scan chains ordered by clock leaf in the tree stage (run
   top-scan-order, merged at f47377b) took the tree stage's hold cells from
   7,253 to 1,288 and its setup from -29.1 to -12.4 ps; the top built with
-  them is through the tree stage and not yet routed, so the figures above
-  are from the flow of 29359eb.
+  them is routed in detail (no marker) but its ECO and sign-off are not
+  run, so the figures above are from the flow of 29359eb.
 * The top's whole sign-off run, `make signoff` end to end and release 1.0.
 
 ## RTL freeze
