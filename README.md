@@ -36,7 +36,7 @@ commit and run named in each row; `runs/runs.csv` lists every run and
 |---|---|---|---|
 | setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -23.2 ps at 32 endpoints (bank `slip_pulse` from the cluster ingress; -52.1 ps on the old build) | tile-signoff-freeze; top-signoff-freeze, 29359eb |
 | hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top -13.2 ps at 255 endpoints, all track input registers (-41.4 ps at 272 on the old build); SS passes, TT -1.2 ps at 14; shift -12.0 ps at FF | tile-signoff-freeze; top-signoff-freeze |
-| skew across the hierarchy | at most 100 ps | miss: 172.4 ps at SS and 126.1 ps at FF on the routed top after its sections were matched (234.4 and 162.8 ps on the routed trial without them) | top-signoff-freeze; top-route-freeze |
+| skew across the hierarchy | at most 100 ps | miss: 172.4 ps at SS and 126.2 ps at FF on the routed top after its sections were matched (234.4 and 162.8 ps on the routed trial without them) | top-signoff-freeze; top-route-freeze |
 | track inputs, 580 ps in and out | slack >= 0 | hold -13.2 ps at FF (the window left by the derates on the whole insertion, review finding S11); setup +7.6 ps and hold +18.2 ps at SS | top-signoff-freeze |
 | cluster inputs, 400 ps | slack >= 0 | setup +4.4 ps and hold +10.5 ps at SS | top-signoff-freeze |
 | event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | result-lanes, c6c1399 |
@@ -50,7 +50,7 @@ commit and run named in each row; `runs/runs.csv` lists every run and
 | one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored (run handoff-views); top LVS: no short (946 on the old build) | top-signoff-freeze |
 | SLVT share | at most 28% of cells | tile 17.4%; top 8.1% (routed top of top-eco-first) | `make check-targets` |
 | static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.39% (9.7 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-freeze |
-| tile-to-top timing at every position | positive slack | miss: flat timing on the routed top, setup into 8 of 16 positions at SS (worst -62.5 ps, tile 1); hold positive at every position at SS and FF | top-signoff-freeze (`make flat-timing`, func) |
+| tile-to-top timing at every position | positive slack | miss: flat timing on the routed top, setup into 8 of 16 positions at SS (worst -62.5 ps, tile 1); hold positive at every position at SS and FF, in both modes | top-signoff-freeze (`make flat-timing`) |
 | clock pin slew at TT | at most 60 ps | tile 32 ps; top 55.8 ps, sign-off's clocks check passes (937 pins over on the old build) | tile-signoff-freeze; top-signoff-freeze |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20 (29 of 30 by the design's own bench, which cannot see the survivor at the ports); tile 100% and 100%, 30 of 30 and 20 of 20 | bench-mutant-reset, 97ac821; result-lanes |
 
@@ -71,7 +71,8 @@ Closed:
   whose router runs to its end.
 * The hand-off views (`make views`), the integration notes and the
   tile-to-top timing report (`make tile-top-timing`), with AXI arcs in the
-  top's timing models (run views-axi-arcs).
+  top's timing models (run views-axi-arcs); the views were last built on
+  the older routed top (runs handoff-views and views-axi-arcs).
 
 Open:
 
@@ -91,7 +92,9 @@ Open:
   7,253 to 1,288 and its setup from -29.1 to -12.4 ps; the top built with
   them is routed in detail (no marker) but its ECO and sign-off are not
   run, so the figures above are from the flow of 29359eb.
-* The top's whole sign-off run, `make signoff` end to end and release 1.0.
+* The views and the integration notes' figures on the routed top of the
+  frozen RTL; the top's whole sign-off run, `make signoff` end to end and
+  release 1.0.
 
 ## RTL freeze
 
