@@ -47,15 +47,39 @@ utl::info FLW 902 "Swapped $swapped flops for scan flops."
 # Clock gate test enables
 # -----------------------------------------------------------------------------
 
-# Synthesis ties SE low. Shift needs every gate open, so SE moves to scan_en
-# and the tie cells left without a load are removed.
+# Synthesis ties SE low where the RTL leaves the test enable at 0. Shift needs
+# every such gate open, so its SE moves to scan_en and the tie cell left
+# without a load is removed. A test enable that the RTL drives (the AXI clock
+# gate's, from test_mode) is left as it is.
+proc scan_swap_tied_low {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]
+        && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates 0
+set kept 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set enable [$inst findITerm SE]
   set tie_net [$enable getNet]
+  if {![scan_swap_tied_low $tie_net]} {
+    utl::info FLW 904 "[$inst getName]: test enable driven by [$tie_net getName], left in place."
+    incr kept
+    continue
+  }
   $enable disconnect
   $enable connect $scan_enable
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
@@ -67,4 +91,4 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-utl::info FLW 903 "Connected $gates clock gate test enables to scan_en."
+utl::info FLW 903 "Connected $gates clock gate test enables to scan_en; left $kept driven by the design."
