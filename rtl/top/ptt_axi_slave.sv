@@ -65,9 +65,11 @@ module ptt_axi_slave (
 
   // The responses are held at zero too, because after a reset with axi_clk
   // stopped they stay unknown until the channel logic is cleared.
+  // The read data follows the response's error bit, so that one register
+  // decides the whole answer.
   assign axi_bresp = bresp & {2{!axi_hold}};
   assign axi_rresp = rresp & {2{!axi_hold}};
-  assign axi_rdata = rdata & {32{!axi_hold}};
+  assign axi_rdata = rdata & {32{!axi_hold && !rresp[1]}};
 
   // Address bits [1:0] are ignored
   logic unused_address;
@@ -81,7 +83,8 @@ module ptt_axi_slave (
   assign r_taken  = axi_rvalid && axi_rready;
 
   // An access answered after rst_n has fallen gets SLVERR, also in the
-  // cycles before the core reset has reached the registers.
+  // cycles before the core reset has reached the registers. core_hold comes
+  // from a clk register, so every axi_clk register sees it at the same edge.
   logic core_down;
 
   assign core_down = core_hold || core_reset;
@@ -164,7 +167,7 @@ module ptt_axi_slave (
       rvalid    <= rvalid_next;
       if (read_late) begin
         rresp <= core_down ? SLVERR : OKAY;
-        rdata <= core_down ? 32'd0 : cfg_read_data;
+        rdata <= cfg_read_data;
       end
       arready <= !core_down && !read_busy_next;
     end

@@ -48,6 +48,8 @@ module ptt_bank_ctrl (
   logic [3:0]       group_words;
   logic             group_seen;
   logic [6:0]       latest_event;
+  logic [6:0]       start_event;
+  logic [6:0]       start_step;
   logic             pointer_stale;
 
   logic             group_first;
@@ -68,6 +70,7 @@ module ptt_bank_ctrl (
   assign write_now    = write_valid && !word_lost && word_fits;
   assign group_close  = write_valid && write_last;
   assign words_kept   = word_fits ? words_seen + 4'd1 : 4'(SLOT_WORDS);
+  assign start_step   = write_event - start_event;
 
   // Stale check at the write pointer
   // Only the slot that the next group will take is compared, one cycle
@@ -108,17 +111,24 @@ module ptt_bank_ctrl (
     end
   end
 
+  // The start test keeps the furthest group number seen, so that a group
+  // numbered before it does not take back what earlier groups showed.
+  // CLU_SLIP still compares with the last group.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_mark   <= SLOTS'(1);
       write_base   <= '0;
       group_seen   <= 1'b0;
       latest_event <= '0;
+      start_event  <= '0;
     end else if (group_close) begin
       write_mark   <= write_mark_next;
       write_base   <= write_mark[SLOTS-1] ? 8'd0 : write_base + 8'(SLOT_WORDS);
       group_seen   <= 1'b1;
       latest_event <= write_event;
+      if (!group_seen || !start_step[6]) begin
+        start_event <= write_event;
+      end
     end
   end
 
@@ -164,7 +174,7 @@ module ptt_bank_ctrl (
 
   // The event at the sector's pointer may start once its broadcast has ended
   // and a group at or after it has closed in this sector.
-  assign distance   = latest_event - entry_event[pointer];
+  assign distance   = start_event - entry_event[pointer];
   assign candidate  = entry_valid[pointer] && entry_done[pointer] && !matched[pointer] && group_seen && !distance[6];
   assign lookup_hit = match_found && |(slot_full & match_mark);
   assign read_now   = match_state == MATCH_READ && !write_now;

@@ -41,7 +41,9 @@ module ptt_reset_ctrl #(
     core_plain_last  <= core_plain_first;
   end
 
-  assign core_hold = core_sync;
+  // The AXI side takes the first plain stage, a clk register, because it
+  // uses the reset as data in several axi_clk registers.
+  assign core_hold = core_plain_first;
 
   // One copy of the last stage for each tile, sector and unit, placed near
   // its loads. The keep attribute stops synthesis from merging the copies.
