@@ -247,7 +247,7 @@ lane has its word k. Tracks get their index in order of step, then of lane
 number, so the index depends only on the contents of the lanes and never
 on the timing of ``trk_valid``. Null words take no index. The first 128
 tracks of an event are kept. Later tracks are dropped and counted in
-``TRK_DROPPED``, and their lanes still run up to their closing words.
+``TRK_DROPPED`` only, and their lanes still run up to their closing words.
 
 The event number of an event is taken from word 0 of the lowest-numbered
 lane. Each lane whose word 0 carries another number adds one to
@@ -264,7 +264,7 @@ rather than lose tracks when the tiles are busy.
 
 Each track is carried to the preshower plane by two three-term sums of
 the form X + (C1 * Y >>> 3) + (C2 * Z >>> 3), after Design Optimization of
-Integer Lifting DWT Circuitry, Section I. The constants are 6-bit two's
+Integer Lifting DWT Circuitry, Section II. The constants are 6-bit two's
 complement, and >>> is an arithmetic shift right, which rounds toward
 minus infinity. The curvature table entry is selected by ``curv[14:9]``,
 read as an unsigned number 0 to 63.
@@ -291,7 +291,8 @@ result and adds one to ``TRK_Z_RANGE``.
 Tile s captures a broadcast track whose phi p lies in its sector or within
 the margin m of either boundary, in modular arithmetic on 2048 units.
 With d = (p - 128 s) mod 2048, the track is captured when d <= 127 + m or
-d >= 2048 - m. Each captured track gets a mark that is stored in its row:
+d >= 2048 - m. A lane with valid clear is not captured and takes no row.
+Each captured track gets a mark that is stored in its row:
 
 .. table:: Row marks
 
@@ -403,7 +404,9 @@ The outcome where requests meet on one resource is given below.
    group of a later or current track event      ``CLU_LOST``, its words are discarded
    group whose slot holds a group older than    the old group is overwritten
    the event being matched in that sector
-   15th and later words of a group              dropped and counted in ``CLU_DROPPED``
+   two groups of one event number in a bank     either may be matched
+   15th and later words of a group              dropped and counted in ``CLU_DROPPED``,
+                                                except in a lost group
    equal residuals in one row                   lower cluster index wins
    equal residuals across sectors               lower sector number wins (sector 0 at
                                                 node 15), then lower cluster index
@@ -421,7 +424,8 @@ The outcome where requests meet on one resource is given below.
    ===========================================  ==============================================
 
 Slots: each sector has 18 slots of 14 words in its bank, used in turn,
-one a group. A slot is read and freed when its event is matched.
+one a group, a lost group included. A slot is read and freed when its
+event is matched.
 
 6. Registers
 ============
@@ -451,8 +455,10 @@ reset.
    0x20C            TRK_SLIP R    0         lanes whose event number differed
    0x210            CLU_LOST R    0         cluster groups lost to an unread slot
    0x214            CLU_DROPPED R 0         cluster words past 14 in a group
-   0x218            CLU_SLIP R    0         groups whose event number did not
-                                            follow the sector's previous group
+   0x218            CLU_SLIP R    0         groups, lost ones included, whose event
+                                            number did not follow the sector's
+                                            previous group; the first group of a
+                                            sector after a core reset is not counted
    0x240 + 4s       ROW_DROPS R   0         tile s: tracks dropped for want of
                                             a row, [7:0]
    ===============  ======  ====  ========  ==========================================
@@ -588,6 +594,7 @@ configuration are ports, so every copy is the same layout.
 
 ``bank_valid``, ``bank_word`` and ``bank_done`` are registered in the top
 in the cycle of the SRAM read, so they arrive with ``bank_data``. The
-weights are taken when the tile sees the first word or the done beat of an
-event. A port beat moves when valid and ready are both high, and the end
-beat is the last beat of the event on that port.
+tile samples ``cfg_weight_phi`` and ``cfg_weight_z`` at the second ``clk``
+edge after the edge that takes an event's first word or done beat, and
+uses them for the whole event. A port beat moves when valid and ready are
+both high, and the end beat is the last beat of the event on that port.
