@@ -321,12 +321,13 @@ count.
 
 The tracks of an event are tested against the group of the same event
 number in the tile's bank. Matching of event e in sector s starts once the
-event has been broadcast and the sector has received a group whose event
-number f is at or after e, that is (f - e) mod 128 < 64. A lost group
-still counts here. If the bank holds no group of event e, the event is
-matched against an empty group. So after a core reset, track events older
-than the first cluster groups find no clusters, and pairing resumes at the
-first event number that both inputs carry.
+event has been broadcast and the sector's furthest group number f is at or
+after e, that is (f - e) mod 128 < 64. The first group after a core reset
+sets f, and a later group moves it only if its number is 0 to 63 after f.
+A lost group still counts here. If the bank holds no group of event e,
+the event is matched against an empty group. So after a core reset, track
+events older than the first cluster groups find no clusters, and pairing
+resumes at the first event number that both inputs carry.
 
 Each word of the group is tested against every row, four pair tests a row
 a cycle. Cluster c passes for track t when:
@@ -527,7 +528,7 @@ During a core reset and until it has been released:
 * Cluster words are discarded.
 * ``res_valid`` and ``res_end`` are low from the moment ``rst_n`` falls.
 * ``axi_clk`` and ``aclk_phase`` keep running. ``axi_awready``,
-  ``axi_wready`` and ``axi_arready`` are low from at most two ``clk``
+  ``axi_wready`` and ``axi_arready`` are low from at most three ``clk``
   cycles after ``rst_n`` falls, because they come from ``axi_clk``
   registers. An access that the AXI logic had already taken gets SLVERR,
   with read data 0.

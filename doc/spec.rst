@@ -267,9 +267,9 @@ its loads, so no register drives the whole die. The mask that
 holds ``trk_ready`` low at once uses the synchronizer's output directly,
 because it acts only on ports. ``res_valid`` and ``res_end`` are masked
 the same way by a second synchronizer at the east end, behind registers
-that keep their synchronous reset. The AXI ready outputs come from ``axi_clk`` registers
-that sample the core synchronizer's output, so they fall within two
-``clk`` cycles of ``rst_n``.
+that keep their synchronous reset. The AXI ready outputs come from
+``axi_clk`` registers that sample the first plain stage of the core reset,
+so they fall within three ``clk`` cycles of ``rst_n``.
 
 The core reset needs 4 cycles to pass the chain and one more to reach the
 ports' registers. Its minimum length of 16 cycles leaves room for the
