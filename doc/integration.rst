@@ -485,6 +485,12 @@ To shift, ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` runs at
 up to 100 MHz. Every clock gate is then open, ``axi_clk`` equals ``clk``
 and the reset synchronizers are bypassed. A full load takes 4,615 clock
 cycles. For capture, ``scan_en`` goes to 0 with ``test_mode`` still 1.
+The flow connects to ``scan_en`` the clock gate test enables that
+synthesis tied low. The AXI clock gate's test enable stays on
+``test_mode``, so ``axi_clk`` equals ``clk`` in capture (Interface
+Datasheet, section 1). In the hand-off netlists of run views-eco-vt that
+test enable is on ``scan_en``, so there the AXI registers capture only at
+the ``clk`` edges that end a cycle in which ``aclk_phase`` is high.
 The shift simulation of ``scripts/scan_shift/run.sh`` passed through all
 24 chains on the hand-off netlists and chain lists of run views-eco-vt
 (9,294 cycles).

@@ -531,7 +531,10 @@ During a core reset and until it has been released:
   ``axi_wready`` and ``axi_arready`` are low from at most three ``clk``
   cycles after ``rst_n`` falls, because they come from ``axi_clk``
   registers. An access that the AXI logic had already taken gets SLVERR,
-  with read data 0.
+  with read data 0, when its response is first shown at an ``axi_clk``
+  edge more than two ``clk`` cycles after ``rst_n`` falls. A response
+  first shown at an earlier edge may be OKAY instead, and a read answered
+  OKAY returns the register's value from before the reset.
 
 During an AXI reset, all of ``axi_awready``, ``axi_wready``,
 ``axi_bvalid``, ``axi_arready`` and ``axi_rvalid`` are low from the moment

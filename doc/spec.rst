@@ -269,7 +269,10 @@ because it acts only on ports. ``res_valid`` and ``res_end`` are masked
 the same way by a second synchronizer at the east end, behind registers
 that keep their synchronous reset. The AXI ready outputs come from
 ``axi_clk`` registers that sample the first plain stage of the core reset,
-so they fall within three ``clk`` cycles of ``rst_n``.
+so they fall within three ``clk`` cycles of ``rst_n``. The read data
+port is cleared by the error bit of the registered read response, so that
+one register decides whether a read is answered SLVERR with data 0 or
+OKAY with the register's value.
 
 The core reset needs 4 cycles to pass the chain and one more to reach the
 ports' registers. Its minimum length of 16 cycles leaves room for the
