@@ -19,15 +19,15 @@ The block has one clock input. ``axi_clk`` is made inside the top.
 
 .. table:: Clocks
 
-   ==========  ===============================  =========  =============================
-   Clock       Source                           Period     Domain
-   ==========  ===============================  =========  =============================
-   ``clk``     port ``clk``                     891 ps     tracks, clusters, banks,
-                                                           tiles, results, configuration
-   ``axi_clk`` ``clk`` through a clock gate     1782 ps    AXI4-Lite channel logic
-               open in every second cycle
-   ``clk``     port ``clk`` in mode ``shift``   10 ns      scan shift
-   ==========  ===============================  =========  =============================
+   ===========  ===============================  =========  =============================
+   Clock        Source                           Period     Domain
+   ===========  ===============================  =========  =============================
+   ``clk``      port ``clk``                     891 ps     tracks, clusters, banks,
+                                                            tiles, results, configuration
+   ``axi_clk``  ``clk`` through a clock gate     1782 ps    AXI4-Lite channel logic
+                open in every second cycle
+   ``clk``      port ``clk`` in mode ``shift``   10 ns      scan shift
+   ===========  ===============================  =========  =============================
 
 ``axi_clk`` rises on every second rising edge of ``clk``. Its phase is
 shown on ``aclk_phase``, which is high during each ``clk`` cycle that ends
@@ -440,29 +440,29 @@ reset.
 
 .. table:: Register map
 
-   ===============  ======  ====  ========  ==========================================
-   Address          Name    R/W   Reset     Fields
-   ===============  ======  ====  ========  ==========================================
-   0x000            ID      R     0x50545401 constant block identifier
-   0x010            MARGIN  RW    32        [5:0] margin; a write below 22 stores 22
-   0x014            WEIGHT  RW    0x0404    [7:0] WEIGHT_PHI, [15:8] WEIGHT_Z
-   0x018            K_PHI   RW    0         [5:0] K_PHI_BEND, [13:8] K_PHI_CURV
-   0x01C            K_Z     RW    0         [5:0] K_Z_TANL, [13:8] K_Z_BEND
-   0x100 + 4i       TABLE   RW    0         entry i of 64: [11:0] bend, [15:12]
-                                            phi_window, [19:16] z_window
-   0x200            EVENTS  R     0         events whose results have left
-   0x204            TRK_DROPPED R 0         tracks past 128 in an event
-   0x208            TRK_Z_RANGE R 0         tracks whose z left the cluster range
-   0x20C            TRK_SLIP R    0         lanes whose event number differed
-   0x210            CLU_LOST R    0         cluster groups lost to an unread slot
-   0x214            CLU_DROPPED R 0         cluster words past 14 in a group
-   0x218            CLU_SLIP R    0         groups, lost ones included, whose event
-                                            number did not follow the sector's
-                                            previous group; the first group of a
-                                            sector after a core reset is not counted
-   0x240 + 4s       ROW_DROPS R   0         tile s: tracks dropped for want of
-                                            a row, [7:0]
-   ===============  ======  ====  ========  ==========================================
+   ===============  ===========  ====  ==========  ==========================================
+   Address          Name         R/W   Reset       Fields
+   ===============  ===========  ====  ==========  ==========================================
+   0x000            ID           R     0x50545401  constant block identifier
+   0x010            MARGIN       RW    32          [5:0] margin; a write below 22 stores 22
+   0x014            WEIGHT       RW    0x0404      [7:0] WEIGHT_PHI, [15:8] WEIGHT_Z
+   0x018            K_PHI        RW    0           [5:0] K_PHI_BEND, [13:8] K_PHI_CURV
+   0x01C            K_Z          RW    0           [5:0] K_Z_TANL, [13:8] K_Z_BEND
+   0x100 + 4i       TABLE        RW    0           entry i of 64: [11:0] bend, [15:12]
+                                                   phi_window, [19:16] z_window
+   0x200            EVENTS       R     0           events whose results have left
+   0x204            TRK_DROPPED  R     0           tracks past 128 in an event
+   0x208            TRK_Z_RANGE  R     0           tracks whose z left the cluster range
+   0x20C            TRK_SLIP     R     0           lanes whose event number differed
+   0x210            CLU_LOST     R     0           cluster groups lost to an unread slot
+   0x214            CLU_DROPPED  R     0           cluster words past 14 in a group
+   0x218            CLU_SLIP     R     0           groups, lost ones included, whose event
+                                                   number did not follow the sector's
+                                                   previous group; the first group of a
+                                                   sector after a core reset is not counted
+   0x240 + 4s       ROW_DROPS    R     0           tile s: tracks dropped for want of
+                                                   a row, [7:0]
+   ===============  ===========  ====  ==========  ==========================================
 
 The counters at 0x200 to 0x218 are 16 bits wide and saturate at 0xFFFF.
 The row-drop counts are 8 bits wide and saturate at 0xFF. Unused bits read
