@@ -1,11 +1,11 @@
 # =============================================================================
-# ci.mk : top synthesis on stand-in tile views, for CI
+# ci.mk : stand-in top synthesis and the checks of CI
 # =============================================================================
 
 CI_TOP_WORK := $(CURDIR)/build/ptt_top_ci
 CI_TOP_RESULTS := $(CI_TOP_WORK)/results/asap7/ptt_top/base
 
-.PHONY: synth-top-ci ci
+.PHONY: synth-top-ci check-reset-view ci
 
 # The tile is not routed in CI, so its views are stand-ins made from the
 # interface datasheet with the tile's port budgets.
@@ -17,6 +17,13 @@ synth-top-ci:
 	  TILE_VIEWS=$(CI_TOP_WORK)/standin \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" synth
 	cp $(CI_TOP_RESULTS)/1_2_yosys.v $(CI_TOP_WORK)/synth.v
+
+# -----------------------------------------------------------------------------
+# Core reset view
+# -----------------------------------------------------------------------------
+
+check-reset-view:
+	python3 scripts/check_reset_view.py
 
 ci:
 	bash scripts/ci.sh

@@ -57,6 +57,7 @@ tile_function > "$logs/tile-function.log" 2>&1 &
 tile_job=$!
 
 step model python3 tests/test_model.py
+step reset-view make --no-print-directory check-reset-view
 step stage-stamps python3 tests/test_stage.py
 step top-function signoff run signoff/ptt_top.toml --only lock,design,bench,coverage,mutants \
     -j 6 --out build/signoff/ci_top
