@@ -37,6 +37,7 @@ flow() {
         && signoff run signoff/ptt_tile.toml --early build/ptt_tile/global_placed.odb \
                -j 4 --out build/signoff/ci_tile_early \
         && make synth-top-ci \
+        && make check-capture-ci \
         && signoff run signoff/ptt_top.toml --early build/ptt_top_ci/synth.v \
                -D tile_views=build/ptt_top_ci/standin \
                -j 4 --out build/signoff/ci_top_early
@@ -80,14 +81,14 @@ fi
 start=$SECONDS
 if wait "$flow_job"; then
     passed=$((passed + 1))
-    echo "PASS  flow (tile to global placement, floorplan check, early sign-off of both levels)"
+    echo "PASS  flow (tile to global placement, floorplan check, AXI clock in capture, early sign-off of both levels)"
 else
     failed=$((failed + 1))
     failures="$failures flow"
     echo "FAIL  flow, log $logs/flow.log"
     tail -n 40 "$logs/flow.log"
 fi
-grep -h "^SIGNOFF\|^FAIL\|^PASS\|^CHECK\|^ok\|^fail" "$logs/flow.log" | head -40
+grep -h "^SIGNOFF\|^FAIL\|^PASS\|^CHECK\|^CAPTURE\|^ok\|^fail" "$logs/flow.log" | head -40
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

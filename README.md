@@ -137,7 +137,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model's self-test, the self-test of the stage stamps, the core
 reset check, the bench with coverage and mutants at both levels, the
 four-state run, the tile flow through global placement with its floorplan
-check, and `signoff run --early` on both levels. Other targets:
+check, the capture simulation of the AXI clock on the stand-in top, and
+`signoff run --early` on both levels. Other targets:
 
 | Target | Result |
 |---|---|
@@ -152,6 +153,7 @@ check, and `signoff run --early` on both levels. Other targets:
 | `make views` | hand-off views in `build/handoff/` (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC, scan chains) from the final databases, `make check-tile-gds` on the top GDS and `make check-model-arcs` on the timing models (`flow/views.mk`) |
 | `make tile-top-timing` | flat slack of every path between each tile and the top, by tile position, both modes at SS and FF, from the hand-off views; fails on a negative or missing figure |
 | `scripts/scan_shift/run.sh` | scan shift simulation of a netlist's chains |
+| `make check-capture NETLIST=build/ptt_top/eco/final.v` | capture simulation (`test_mode` 1, `scan_en` 0) of the AXI clock gate and its tree in a top netlist after the scan swap; fails unless every `clk` edge reaches every AXI clock net, with the phase at 0 and at 1 |
 | `make check-reset-view` | structural check of the elaborated top: the core reset synchronizers drive only their first plain stage and port masks, and one register bit decides both the read response and the zeroing of the read data |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that a
