@@ -297,6 +297,10 @@ module ptt_tb;
   bit          match_a;
   bit          match_b;
   int          end_cycle [EXP_DEPTH];
+  int          deadline;
+  bit          deadline_missed;
+  int          last_word_cycle [EXP_DEPTH];
+  int          events_before;
 
   // sampled outputs
   bit       axi_edge_now;
@@ -352,6 +356,8 @@ module ptt_tb;
     count_a = int'(header[51:44]);
     count_b = int'(header[43:36]);
     has_alt = header[35];
+    deadline = int'(header[31:16]);
+    deadline_missed = 1'b0;
     for (int k = 1; k <= count_a; k++) begin
       want_a[exp_mem[exp_ptr + k][6:0]] = exp_mem[exp_ptr + k][47:0];
       has_a[exp_mem[exp_ptr + k][6:0]]  = 1'b1;
@@ -400,6 +406,9 @@ module ptt_tb;
           $display("  missing %012h", want_a[k]);
     end
     end_cycle[res_ends] = cycle;
+    if (deadline != 0)
+      $display("event %0d: res_end %0d cycles after its last track word, deadline %0d",
+               res_ends, cycle - last_word_cycle[res_ends], deadline);
     exp_ptr += 1 + count_a + count_b;
     load_event();
   endfunction
@@ -882,10 +891,13 @@ module ptt_tb;
           end
         end
       end
+      events_before = trk_events;
       trk_events = trk_done[0];
       for (int lane = 1; lane < 4; lane++)
         if (trk_done[lane] < trk_events)
           trk_events = trk_done[lane];
+      for (int k = events_before; k < trk_events && k < EXP_DEPTH; k++)
+        last_word_cycle[k] = cycle;
 
       // -----------------------------------------------------------------------
       // Cluster lanes
@@ -922,6 +934,16 @@ module ptt_tb;
           clu_valid <= '0;
           clu_last  <= '0;
         end
+      end
+
+      // -----------------------------------------------------------------------
+      // Result deadline
+      // -----------------------------------------------------------------------
+
+      if (deadline != 0 && !deadline_missed && !exp_finished && trk_events > res_ends
+          && cycle - last_word_cycle[res_ends] > deadline) begin
+        fail($sformatf("event %0d: no res_end within %0d cycles of its last track word", res_ends, deadline));
+        deadline_missed = 1'b1;
       end
 
       // -----------------------------------------------------------------------

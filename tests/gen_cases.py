@@ -292,10 +292,12 @@ class Run:
 
     # Track agent
 
-    def tracks(self, lanes, gaps=None, conds=(), alt_margin=None, alt_weight=None):
+    def tracks(self, lanes, gaps=None, conds=(), alt_margin=None, alt_weight=None, deadline=0):
         """Queue one event of tracks and its expected results.
 
-        A lane entry (word, count) stands for the word sent count times.
+        A lane entry (word, count) stands for the word sent count times. A
+        deadline other than 0 is the most cycles from the event's last track
+        word taken to its res_end.
         """
         alternative = None
         arriving, self.arriving = self.arriving, []
@@ -325,18 +327,18 @@ class Run:
                     word, gap = word
                     flags |= T_REPEAT
                 self.track_lanes[lane].append((word, gap, ordinal, self.epoch, flags, conds))
-        self.expected.append((ordinal, self.epoch, results, alternative))
+        self.expected.append((ordinal, self.epoch, results, alternative, deadline))
         return ordinal
 
     def track_event(self, words_per_lane, event=None, gaps=None, conds=(), alt_margin=None,
-                    null_close=True, alt_weight=None):
+                    null_close=True, alt_weight=None, deadline=0):
         if event is None:
             event = self.track_event_number
         self.track_event_number = (event + 1) % 128
         lanes = close_lanes(words_per_lane, event, self.rng if null_close else None)
         if gaps == "random":
             gaps = [[self.rng.choice((0, 0, 0, 1, 2, 5)) for _ in lane] for lane in lanes]
-        return self.tracks(lanes, gaps, conds, alt_margin, alt_weight)
+        return self.tracks(lanes, gaps, conds, alt_margin, alt_weight, deadline)
 
     # Cluster agent
 
@@ -446,10 +448,12 @@ class Run:
             out.write(f"{AGENT_END << 156:040x}\n")
         with open(os.path.join(folder, f"{self.name}_exp.hex"), "w") as out:
             out.write(header + "\n")
-            for ordinal, epoch, results, alternative in self.expected:
+            for ordinal, epoch, results, alternative, deadline in self.expected:
                 count_b = len(alternative) if alternative is not None else 0
                 has_alt = int(alternative is not None)
-                out.write(f"{1 << 60 | epoch << 52 | len(results) << 44 | count_b << 36 | has_alt << 35 | ordinal:016x}\n")
+                value = (1 << 60 | epoch << 52 | len(results) << 44 | count_b << 36 | has_alt << 35
+                         | deadline << 16 | ordinal)
+                out.write(f"{value:016x}\n")
                 for word in results:
                     out.write(f"{2 << 60 | word:016x}\n")
                 for word in alternative or []:
@@ -1123,6 +1127,91 @@ def run_hold(run):
     run.axi_delay(8)
     run.read_all()
     hold_sliding(run)
+    run.axi_wait(C_RES_ENDS, run.track_count)
+    run.axi_delay(8)
+    run.read_all()
+    hold_misnumbered(run, sector=5, offsets=(-36,))
+    hold_misnumbered(run, sector=12, offsets=(-36, -35, -20))
+
+
+# Longest time from an event's last track word to its res_end, with the
+# clusters already in the banks and no event before it: broadcast, matching
+# and emission each end within the 56 cycles of an event, and the bank read
+# and the result path add their fixed latencies of at most 4 and 5 cycles.
+EVENT_DEADLINE = 3 * 56 + 4 + 5
+
+
+def hold_misnumbered(run, sector, offsets):
+    """Groups of one sector numbered behind the sector's furthest group.
+
+    All sectors send the groups of events D and D+1, and then one group for
+    each offset, which that sector numbers D plus the offset and the other
+    sectors number as their next event. The cluster lanes then stop, and the
+    tracks of D and D+1 must start at once, since each sector holds their
+    groups. The misnumbered groups carry clusters on the tracks of the same
+    sector in the later events, which find no group of their own there.
+    """
+    rng = run.rng
+    first = run.cluster_event_number
+    assert run.track_event_number == first
+    later = len(offsets)
+    order = [[4 * n, 4 * n + 1, 4 * n + 2, 4 * n + 3] for n in range(4)]
+
+    def event_groups(k):
+        words = [make_track(rng, 128 * sector + 64, -40 + 20 * k, 0x24)]
+        words += [make_track(rng, rng.randrange(2048), rng.randrange(-200, 200), rng.randrange(64))
+                  for _ in range(15)]
+        per_sector = [[] for _ in range(16)]
+        for word in words:
+            value = near(rng, m.extrapolate(word, run.model.config))
+            per_sector[sector_of(m.bits(value, 0, 11))].append(value)
+        return words, [pack(c) for c in per_sector]
+
+    def counted_slips():
+        return run.model.read(m.ADDR_CLU_SLIP)
+
+    # events D and D+1, then the misnumbered groups
+    pending = []
+    slips = counted_slips()
+    for k in range(2 + later):
+        words, groups = event_groups(k)
+        events = None
+        if k >= 2:
+            events = {sector: (first + offsets[k - 2]) % 128}
+            track = m.extrapolate(words[0], run.model.config)
+            groups[sector] = pack([near(rng, track, energy=0xE0 + k)])
+        conds = [(C_RES_ENDS, run.track_count), (C_AXI_OPS, run.axi_count)] if k == 0 else []
+        stopped = run.cluster_event(groups, conds=conds, order=order, events=events)
+        pending.append(words)
+
+    # a misnumbered group adds to CLU_SLIP unless it follows the group before it
+    previous = (first + 1) % 128
+    for offset in offsets:
+        number = (first + offset) % 128
+        slips += int(number != (previous + 1) % 128)
+        previous = number
+    assert counted_slips() == slips
+
+    # tracks of D and D+1 with the cluster lanes idle
+    for k in range(2):
+        run.track_event(spread(pending[k]), event=(first + k) % 128,
+                        conds=[(C_CLU_EVENTS, stopped + 1)] if k == 0 else (),
+                        deadline=EVENT_DEADLINE)
+        assert any(m.bits(word, 7, 4) == sector for word in run.expected[-1][2])
+    run.axi_wait(C_RES_ENDS, run.track_count)
+    run.read(m.ADDR_CLU_SLIP)
+
+    # the lanes run again, and the later events find no group in the sector
+    words, groups = event_groups(2 + later)
+    resumed = run.cluster_event(groups, conds=start_traffic_after_axi(run), order=order)
+    assert counted_slips() == slips + 1
+    pending.append(words)
+    for k in range(2, 3 + later):
+        run.track_event(spread(pending[k]), event=(first + k) % 128,
+                        conds=[(C_CLU_EVENTS, resumed + 1)] if k == 2 else (),
+                        deadline=EVENT_DEADLINE)
+        found = [word for word in run.expected[-1][2] if m.bits(word, 0, 7) == 0]
+        assert bool(found) == (k == 2 + later)
     run.axi_wait(C_RES_ENDS, run.track_count)
     run.axi_delay(8)
     run.read_all()
