@@ -93,11 +93,11 @@ named by their plusargs, as in ``design.json``.
                    whose chain neighbour hangs on another        section 4.2, flow/top/clock_tree.tcl) with     top-scan-order: hold cells
                    branch of the tree; after the hold ECO, port  hold also repaired on the global routes; each  after the tree 7,253 to 1,288,
                    paths remain: track inputs miss hold at FF,   region's section is matched again on the       of them on scan inputs 6,138
-                   cluster inputs setup at SS, since the tree's  routed wires (flow/top/clock_tune.tcl); the    to 272; run top-signoff-vt:
-                   insertion of about 840 ps at SS carries the   scan chains are ordered by clock leaf after    hold passes in both modes at
-                   5% derates                                    the tree (flow/top/scan_order.tcl); the        every corner, track inputs
-                                                                 routed ECO swaps setup-critical cells to       setup +5.5 ps at SS and hold
-                                                                 faster thresholds and gives the track inputs   +4.0 ps at FF
+                   cluster inputs setup at SS, since the tree's  routed wires (flow/top/clock_tune.tcl); the    to 272; run top-signoff-25:
+                   insertion of about 840 ps at SS carries the   scan chains are ordered by clock leaf after    track inputs setup -1.3 ps at
+                   5% derates                                    the tree (flow/top/scan_order.tcl); the        SS, hold -13.4 ps at FF
+                                                                 routed ECO swaps setup-critical cells to       (-14.4 ps in shift): open
+                                                                 faster thresholds and gives the track inputs
                                                                  their delay cells with a 10 ps setup guard
    S12   serious   in shift mode the path from rst_n to          the path from a reset to a quiet output keeps  run top-slack-sdc (output
                    res_valid and res_end, through the east       the whole shift period (10 ns), as in func it  setup in shift passes)

@@ -18,21 +18,22 @@ are specified in the Tulle-PTT Interface Datasheet, and the clocking,
 pipeline and floorplan in the Tulle-PTT Specification. These notes give
 what is needed to place, connect and time the block at the chip level.
 
-The tile is signed off (run tile-signoff-freeze). The top is not yet
-signed off. The views described here were built by ``make views`` (run
-views-eco-vt) from the routed top of the frozen RTL after its ECO (run
-top-eco-vt). The ECO matches the clock sections again on the routed
+The tile is signed off (run tile-signoff-25). The top is not yet signed
+off. The views described here were built by ``make views`` (run views-25)
+from the top built again from synthesis and routed, after its ECO (run
+top-rebuild-25). The ECO matches the clock sections again on the routed
 wires, moves the cells of the paths that miss setup and the drivers of the
 pins over the slew limit to faster threshold variants, and repairs hold in
-both modes. The whole sign-off run of that database (run top-signoff-vt)
-ends in SIGNOFF FAIL. Routing, LVS, the static drop, the port registers'
-clock skew and hold in both modes at every corner pass. Setup misses by
-11.1 ps at 17 endpoints at SS, 8 pins exceed the slew limit at SS, one
-clock pin exceeds the clock slew limit at TT (61.6 ps against 60 ps),
-the deck finds one marker (V1.S.2) in the windows that it drew, and the
-record check fails because the recorded figures are an older build's.
-Each figure below names its run, and the few that come from an older
-database say so.
+both modes. The whole sign-off run of that database (run top-signoff-25)
+ends in SIGNOFF FAIL. Routing, LVS and the static drop pass. Setup misses
+by 37.7 ps at 128 endpoints at SS. Hold misses at FF by up to 13.4 ps in
+``func`` and 14.4 ps in ``shift``, at the track input registers and one
+other endpoint. The port registers' clock skew is 52.3 ps at SS against
+44.55 ps, 8 pins exceed the slew limit at SS, and three clock pins exceed
+the clock slew limit at TT (94.1 ps against 60 ps). The deck finds two
+markers (V1.S.2) in the windows that it drew, and the record check fails
+because the recorded figures are an older build's. Each figure below names
+its run, and the few that come from an older database say so.
 
 2. Hand-off views
 =================
@@ -75,8 +76,8 @@ the flat tile-to-top timing report in ``timing/``.
 The kit's extraction rules hold one process corner, so the three SPEF
 files of a level are the same extraction under three names. Apart from
 its date line, each equals the extraction that sign-off made of the same
-database (compared byte for byte, runs tile-signoff-freeze and
-top-signoff-vt). The tile's LEF is the abstract that the top was built
+database (compared byte for byte, runs tile-signoff-25 and
+top-signoff-25). The tile's LEF is the abstract that the top was built
 with. The SDC files were written by OpenSTA from the mode's
 constraints on the final database at SS, each in a session of its own, so
 they name the reference registers of section 9.1 as pins of the hand-off
@@ -88,7 +89,7 @@ are checked only as this document states. For the timing models that is
 ==========================
 
 The outlines below are those frozen at RTL freeze and measured on the
-final databases.
+final databases (runs tile-signoff-25 and top-signoff-25).
 
 .. table:: Outlines
 
@@ -114,7 +115,7 @@ in section 14.
 Every signal pin lies on the die edge. The pins on the west and east edges
 are on M4 (0.024 x 0.192 um), and those on the north and south edges on
 M7 (0.032 x 0.192 um). The table gives the pins of each edge, counted in
-``lef/ptt_top.lef`` of run views-eco-vt.
+``lef/ptt_top.lef`` of run views-25.
 
 .. table:: Pins by edge
 
@@ -144,11 +145,12 @@ west edge between y = 27.7 and 133.5 um.
 =========================
 
 The supply pins are the M9 straps of the top, and the chip connects to
-them from above. Each net has 36 straps of 1.6 um, running north to south
-from y = 1.071 to 378.819 um. The VSS straps lie at x = 6.064 + 21.6 k um
-and the VDD straps at x = 8.064 + 21.6 k um (k = 0 to 35), so a VSS and a
-VDD strap stand 0.4 um apart every 21.6 um. The grid beneath is internal
-and covered by the abstract's obstructions, as listed below.
+them from above (``lef/ptt_top.lef`` of run views-25). Each net has 36
+straps of 1.6 um, running north to south from y = 1.071 to 378.819 um.
+The VSS straps lie at x = 6.064 + 21.6 k um and the VDD straps at
+x = 8.064 + 21.6 k um (k = 0 to 35), so a VSS and a VDD strap stand
+0.4 um apart every 21.6 um. The grid beneath is internal and covered by
+the abstract's obstructions, as listed below.
 
 .. table:: Power grid of the top
 
@@ -185,51 +187,55 @@ supplies reach M9 from the pad layer. The threshold-voltage implant layers
 timing models give the block's clock insertion as the earliest and latest
 rising-edge arrival at its clock sinks after the ``clk`` pin, the tiles'
 registers included, without the derates of the constraints (section 9.2).
-The table lists them as they stand in the models of run views-eco-vt. The
-two modes agree within 0.01 ps.
+The table lists them as they stand in the models of run views-25. The two
+modes agree within 0.01 ps.
 
 .. table:: Published insertion delay of ``clk`` (ps, rising edge)
 
    ======  ========  ======
    Corner  Earliest  Latest
    ======  ========  ======
-   SS      539.9     722.8
-   TT      426.1     572.5
-   FF      355.6     484.4
+   SS      540.0     701.2
+   TT      425.3     559.8
+   FF      358.3     477.5
    ======  ========  ======
 
-The earliest figure is an SRAM clock pin at every corner. The latest is a
-top register of the cluster ingress at SS and TT, and the registers of the
-tile of sector 7 at FF, whose clock pin arrives at 313.9 ps and its
-registers 170.5 ps later, with the latest top register 0.04 ps before
-them. OpenSTA's model writer chooses that sink with the tile's own tree
-but writes the arrival at its pin alone, so ``make views`` writes the
-models' clock tree path figures again from ``report_clock_latency
--include_internal_latency``, and ``make check-model-arcs`` fails a model
-whose latest insertion lies before its earliest.
+The earliest figure is an SRAM clock pin at every corner. The latest is
+the registers of the tile of sector 15 at every corner. At SS its clock
+pin arrives at 433.0 ps and its registers 268.2 ps later, 14.3 ps after
+the latest top register. OpenSTA's model writer chooses that sink with the
+tile's own tree but writes the arrival at its pin alone, so ``make views``
+writes the models' clock tree path figures again from
+``report_clock_latency -include_internal_latency``, and ``make
+check-model-arcs`` fails a model whose latest insertion lies before its
+earliest.
 
-The SRAM clock pins, which are clocked two levels before the registers
-for their 50 ps hold, arrive at 539.9 to 579.2 ps at SS. The tiles' clock
-pins arrive at 366.3 to 439.7 ps, and their registers later by the tile's
-own insertion of 196.5 to 268.2 ps (the tile's SS model). The skew across
-the hierarchy, over every register and SRAM clock pin of the block in the
-flat timing of both netlists, is 179.4 ps at SS and 127.6 ps at FF,
-against a limit of 100 ps (``make flat-timing``, run top-signoff-vt).
-Sign-off gives 148.2 ps of skew among the top's own registers, without
-the SRAM pins and the tiles' registers (run top-signoff-vt).
+The SRAM clock pins, which are clocked two levels before the registers for
+their 50 ps hold, arrive at 540.0 to 595.4 ps at SS. The tiles' clock pins
+arrive at 389.9 to 433.0 ps, and their registers later by the tile's own
+insertion of 196.5 to 268.2 ps (the tile's SS model of run
+tile-rebuild-25). These arrivals are without derates, in the set-up of the
+models of run views-25. The skew across the hierarchy, over every register
+and SRAM clock pin of the block in the flat timing of both netlists, is
+179.4 ps at SS and 127.6 ps at FF, against a limit of 100 ps (``make
+flat-timing``, run top-signoff-vt). Sign-off gives 118.8 ps of skew among
+the top's own registers, without the SRAM pins and the tiles' registers
+(run top-signoff-25).
 
-The port budgets of section 9.1 count from the clock arrival at the block's
-reference register, the register nearest the mean arrival, which the
-hand-off SDC names with ``-reference_pin``. The chip's registers on the
-far side of a port should therefore be clocked at that register's
-insertion. For ``u_cluster_ingress.sector_event[58]`` that is 611.3 ps
-early and 632.1 ps late at SS without derates (run views-eco-vt), between
-the earliest and latest figures above. Sign-off gives the mean clock
-arrival of the port registers as 630.2 ps at SS, 493.4 ps at TT and
-413.8 ps at FF, with every port register within 39.1 ps of it against a
-limit of 44.55 ps (run top-signoff-vt). The models were written without a
-driving cell on the clock port, so the chip's own clock driver is not in
-them.
+The port budgets of section 9.1 count from the clock arrival at the
+block's reference register, the register nearest the mean arrival, which
+the hand-off SDC names with ``-reference_pin``. The chip's registers on
+the far side of a port should therefore be clocked at that register's
+insertion. For ``u_curv_table.g_copy[1].copy_entry[4]`` that is 612.7 ps
+early and 632.7 ps late at SS without derates (run views-25), between the
+earliest and latest figures above. Sign-off gives the mean clock arrival
+of the port registers as 631.2 ps at SS, 495.6 ps at TT and 416.5 ps at
+FF, and a port register may lie at most 44.55 ps from it. At SS 3 of the
+1,008 port registers lie farther, up to 52.3 ps late
+(``u_cluster_ingress.port_data[106]``). At TT and FF every port register
+lies within 43.2 and 37.6 ps of the mean (run top-signoff-25). The models
+were written without a driving cell on the clock port, so the chip's own
+clock driver is not in them.
 
 ``aclk_phase`` is high in each ``clk`` cycle that ends with a rising edge
 of ``axi_clk``. The AXI master is clocked from ``clk`` and takes
@@ -324,8 +330,8 @@ notes or the hand-off SDC:
 
 * The derates. The model writer sets the constraints' derates aside, so
   no arc and no insertion figure carries the 5% OCV or the SRAM's 10%.
-  With the derates the insertion at SS is 512.9 to 759.0 ps, against
-  539.9 to 722.8 ps in the model (run views-eco-vt). On the older
+  With the derates the insertion at SS is 513.0 to 722.9 ps, against
+  540.0 to 701.2 ps in the model (run views-25). On the older
   database of run views-axi-arcs the derates moved the AXI arcs at SS by
   up to 50.7 ps. The chip applies its own.
 * The earliest clock-to-output delay. Each clock-to-output arc gives the
@@ -346,12 +352,15 @@ SRAM's input checks (the cluster inputs to the banks and the bank data
 into the tiles) is therefore an estimate.
 
 The slack of the top on which the models rest is not fully met. The
-model sessions of run views-eco-vt report a worst setup slack of -11.1 ps
-at SS in ``func`` and positive hold slack in both modes at every corner
-(at least +4.9 ps, at FF). Sign-off finds the same setup miss at 17
-endpoints, the worst from a half concentrator to the east output
-registers (run top-signoff-vt), so the arcs describe a block whose own
-paths miss setup by up to 11.1 ps.
+model sessions of run views-25 report a worst setup slack of -37.7 ps at
+SS in ``func``, and a worst hold slack of -12.5 ps in ``func`` and
+-10.7 ps in ``shift`` at FF. Hold is met at SS and TT. Sign-off finds
+the same setup miss at 128 endpoints, the worst from a half concentrator
+to the east output registers, and hold misses at FF of up to 13.4 ps in
+``func`` and 14.4 ps in ``shift``, almost all from the track input ports
+to their input registers (run top-signoff-25). The arcs therefore
+describe a block whose own paths miss setup by up to 37.7 ps, and whose
+track input arcs rest on registers that miss hold at FF.
 
 9.3 AXI4-Lite ports
 -------------------
@@ -384,7 +393,7 @@ pins, here for an instance ``u_ptt``:
 ``axi_aresetn`` keeps the bound of section 8. The budget of section 9.1 is
 the one that the block is closed against, and the arcs give what the
 layout achieves. The table gives the worst bit of each kind in the
-``func`` models of run views-eco-vt, with the bit in parentheses. The
+``func`` models of run views-25, with the bit in parentheses. The
 clock-to-output figures are read at the 5 fF load of the constraints, from
 the earliest to the latest output bit.
 
@@ -393,9 +402,9 @@ the earliest to the latest output bit.
    ======  ==========================  ==============================  ===================================
    Corner  Setup, worst                Hold, worst                     Clock-to-output at 5 fF
    ======  ==========================  ==============================  ===================================
-   SS      -317.0 (``axi_arvalid``)    495.2 (``axi_awaddr[2]``)       850.4 to 992.2 (``axi_rdata[28]``)
-   TT      -286.2 (``axi_arvalid``)    399.0 (``axi_awvalid``)         644.9 to 745.4 (``axi_rdata[30]``)
-   FF      -263.3 (``axi_arvalid``)    344.4 (``axi_awvalid``)         526.0 to 605.3 (``axi_rdata[30]``)
+   SS      -303.8 (``axi_wvalid``)     480.0 (``axi_wdata[1]``)        816.6 to 1009.3 (``axi_rdata[30]``)
+   TT      -280.8 (``axi_wvalid``)     392.8 (``axi_wdata[15]``)       627.1 to 759.2 (``axi_rdata[30]``)
+   FF      -262.5 (``axi_wvalid``)     343.0 (``axi_awvalid``)         517.5 to 614.8 (``axi_rdata[30]``)
    ======  ==========================  ==============================  ===================================
 
 A negative setup figure means that an input may reach the pin that long
@@ -406,15 +415,15 @@ master must be clocked late, near the block's insertion of section 7, as
 for the other ports. Deleting ``axi_clk`` changes one other arc: the setup
 arc of ``axi_aresetn`` then covers the AXI reset synchronizer too, which
 raised it by 26.6 to 28.0 ps at the three corners on the database of run
-views-axi-arcs. In the models of run views-eco-vt it is -590.1 ps at SS,
--465.5 ps at TT and -393.8 ps at FF.
+views-axi-arcs. In the models of run views-25 it is -577.1 ps at SS,
+-459.4 ps at TT and -390.7 ps at FF.
 
 ``make check-model-arcs`` (``scripts/check_model_arcs.py``) reads the six
 models and fails unless every port bit has the same kinds of arc (setup,
 hold, clock-to-output) in the ``func`` and the ``shift`` model of each
 corner, every arc is related to ``clk``, the only combinational arcs start
 at a reset, and ``clk`` carries its insertion. It passes on the models of
-run views-eco-vt.
+run views-25.
 
 10. Supply drop
 ===============
@@ -428,15 +437,15 @@ each with every SRAM at 1.5 mW. The table gives the measured figures.
    ============  ======  ================================  ===================
    Level         Limit   Measured                          Run
    ============  ======  ================================  ===================
-   ``ptt_tile``  1.0%    0.19% (VDD), 0.16% (VSS)          tile-signoff-freeze
-   ``ptt_top``   2.0%    1.21% (VDD, 8.5 mV), 1.45% (VSS,  top-signoff-vt
-                         10.1 mV)
+   ``ptt_tile``  1.0%    0.19% (VDD), 0.16% (VSS)          tile-signoff-25
+   ``ptt_top``   2.0%    1.46% (VDD, 10.2 mV), 1.52%       top-signoff-25
+                         (VSS, 10.6 mV)
    ============  ======  ================================  ===================
 
 The drop of the chip's own grid up to the M9 straps is outside these
 figures. Power on the bench's workload at TT is 9.888 mW a tile (run
-tile-signoff-freeze) and 287.5 mW for the block with its tiles (run
-top-signoff-vt). The SRAMs count at 1.5 mW each and not from a power model
+tile-signoff-25) and 287.6 mW for the block with its tiles (run
+top-signoff-25). The SRAMs count at 1.5 mW each and not from a power model
 of their own, so the top's drop and power are estimates.
 
 11. Threshold-voltage mix
@@ -444,7 +453,7 @@ of their own, so the top's drop and power are estimates.
 
 The block uses LVT, RVT and SLVT cells, with SLVT limited to 28% of the
 cells. The counts below are of the standard cells in the hand-off
-netlists of run views-eco-vt, by the threshold suffix of the cell name.
+netlists of run views-25, by the threshold suffix of the cell name.
 
 .. table:: Cells by threshold voltage
 
@@ -452,14 +461,14 @@ netlists of run views-eco-vt, by the threshold suffix of the cell name.
    Level                         LVT      RVT      SLVT     Total    SLVT share
    ============================  =======  =======  =======  =======  ==========
    ``ptt_tile``                  8,266    28,085   7,683    44,034   17.4%
-   ``ptt_top``, own cells        31,323   42,888   7,508    81,719   9.2%
-   block, 16 tiles and the top   163,579  492,248  130,436  786,263  16.6%
+   ``ptt_top``, own cells        31,126   42,811   7,823    81,760   9.6%
+   block, 16 tiles and the top   163,382  492,171  130,751  786,304  16.6%
    ============================  =======  =======  =======  =======  ==========
 
-The top's flip-flops are LVT except 111 SLVT scan flip-flops, 79 of which
-the ECO of run top-eco-vt swapped on paths that missed setup. That ECO
-swapped 305 cells in all, 149 of them to SLVT, and 496 of its 556 hold
-delay cells are SLVT.
+The top's flip-flops are LVT except 228 SLVT and 3 RVT scan flip-flops.
+The ECO of run top-rebuild-25 swapped 191 of the SLVT ones on paths that
+missed setup. That ECO swapped 366 cells in all, 255 of them to SLVT, and
+400 of its 403 hold delay cells are SLVT.
 
 12. Scan
 ========
@@ -477,8 +486,8 @@ every flop are in ``scan/ptt_top_chains.txt`` and
    Chains      Through           Flops  ``scan_out`` against ``scan_in``
    ==========  ================  =====  ====================================
    0 to 15     tile of sector k  4,615  inverted
-   16 to 22    top               2,627  inverted
-   23          top               2,628  true
+   16 to 22    top               2,641  inverted
+   23          top               2,642  true
    ==========  ================  =====  ====================================
 
 To shift, ``test_mode`` and ``scan_en`` are held at 1 and ``clk`` runs at
@@ -488,12 +497,11 @@ cycles. For capture, ``scan_en`` goes to 0 with ``test_mode`` still 1.
 The flow connects to ``scan_en`` the clock gate test enables that
 synthesis tied low. The AXI clock gate's test enable stays on
 ``test_mode``, so ``axi_clk`` equals ``clk`` in capture (Interface
-Datasheet, section 1). In the hand-off netlists of run views-eco-vt that
-test enable is on ``scan_en``, so there the AXI registers capture only at
-the ``clk`` edges that end a cycle in which ``aclk_phase`` is high.
-The shift simulation of ``scripts/scan_shift/run.sh`` passed through all
-24 chains on the hand-off netlists and chain lists of run views-eco-vt
-(9,294 cycles).
+Datasheet, section 1). ``make check-capture`` passes on the hand-off top
+netlist of run views-25: with ``test_mode`` at 1 and ``scan_en`` at 0,
+each of 11 ``clk`` edges reaches all six AXI clock nets. The shift
+simulation of ``scripts/scan_shift/run.sh`` passes through all 24 chains
+on the hand-off netlists and chain lists of run views-25 (9,294 cycles).
 
 13. Two blocks on one ASIC
 ==========================
@@ -521,7 +529,7 @@ The top GDS holds exactly one tile cell, ``ptt_tile``, placed sixteen
 times. ``make check-tile-gds`` reads the instances from the hand-off GDS
 (their names are stored with each placement) and fails if a second cell
 with the tile's name or layout exists. The list below is its output on
-these views (run views-eco-vt), with k counted from the west.
+these views (run views-25), with k counted from the west.
 
 .. table:: Tile instances in the top GDS
 
@@ -540,25 +548,25 @@ hold slack of every path between each tile and the rest of the block, in
 both modes at SS and FF, one corner a session. It fails if any position
 misses or any position, mode or corner has no figure. On these views it
 fails. The table gives the worst figure over the sixteen positions and the
-number of positions that miss (run views-eco-vt).
+number of positions that miss (run views-25).
 
 .. table:: Tile-to-top slack over all positions (ps)
 
    ======  ======  ============  ==========  ================
    Mode    Corner  Worst setup   Worst hold  Positions missed
    ======  ======  ============  ==========  ================
-   func    SS      -58.2 (15)    +5.7 (3)    8
-   func    FF      +374.5 (0)    -6.9 (12)   3
-   shift   SS      +5558.8 (0)   +5.7 (3)    0
-   shift   FF      +5737.4 (15)  -6.9 (12)   3
+   func    SS      -39.6 (1)     +9.0 (3)    7
+   func    FF      +406.9 (11)   -0.7 (3)    1
+   shift   SS      +5568.8 (6)   +9.0 (3)    0
+   shift   FF      +5739.8 (6)   -0.7 (3)    1
    ======  ======  ============  ==========  ================
 
 The sector of the worst position is given in parentheses. Setup misses
-only at SS in ``func``, on paths into the tiles (sectors 0, 1, 3, 5, 6,
-12, 14 and 15), the worst from the merge node of sector 14 to the left
-result port of the tile of sector 15. Hold misses only at FF, on paths out
-of the tiles of sectors 3, 12 and 14, by at most 6.9 ps (the left result
-port of sector 12 into the merge node of sector 11), and equally in both
-modes. Eight positions (sectors 2, 4, 7, 8, 9,
-10, 11 and 13) meet setup and hold in both modes at both corners. The row
-of each position is in ``timing/tile_top_timing.txt``.
+only at SS in ``func``, on paths into the tiles (sectors 0, 1, 6, 9, 11,
+12 and 15), the worst from the input stage of a half concentrator in
+column 3 to the left result port of the tile of sector 1. Hold misses
+only at FF, at one pin out of the tile of sector 3 by 0.7 ps (its main
+result port into the merge node of sector 3), equally in both modes.
+Eight positions (sectors 2, 4, 5, 7, 8, 10, 13 and 14) meet setup and
+hold in both modes at both corners. The row of each position is in
+``timing/tile_top_timing.txt``.
