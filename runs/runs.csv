@@ -64,3 +64,9 @@ top-order-route,2026-12-27,f47377b (RTL frozen at 2f36e95; tile of tile-signoff-
 top-eco-vt,2026-12-28,7cb935c on the routed top of top-order-route (RTL frozen at 2f36e95; tile of tile-signoff-freeze),ptt_top,ECO (make eco-top): clock sections tuned on the routes; threshold swaps for setup and slew; hold ECO of both modes with a 10 ps setup guard; router to its end (12 threads),-9.62,-22.9,3.07,,0,,71629,ECO timer at SS: setup -31.74 routed / -53.53 tuned / -9.62 after 305 swaps (156 RVT to LVT; 149 LVT to SLVT); slew pins 33 to 8; 556 hold cells with 9 endpoints under the 5 ps margin and none below 0 (the 25 ps guard left 111 track inputs); tune router DRT-1231 once then 0 markers after 4 passes; ECO router 505/51/38/0 in 12 min; stage 65 min
 top-signoff-vt,2026-12-28,7cb935c on the final database of top-eco-vt,ptt_top,whole sign-off run (signoff 1.6d; -j 10; 47 min); then --record on the checks of the recorded figures,-11.1,-50.1,1.0,,1,291792,71629,SIGNOFF FAIL: 25 passed; failed clocks (1 clock pin 61.6 ps at TT) and record (old figures); open slack (setup -11.1 ps at 17: concentrator to u_east.out_data) electrical (8 slew pins: 7 clu_* port buffers) drc (1 V1.S.2 on 586 of 2926 windows); hold passes in every mode and corner; track inputs setup +5.5 SS hold +4.0 FF; cluster setup +19.6 hold +5.1 FF; IR 1.45%; power 287.5 mW; flat timing func SS setup -58.2 (113) into 8 tiles; FF hold -6.9 (25) out of 3 tiles; skew 179.4 SS 127.6 FF; SLVT top 9.2%
 views-eco-vt,2026-12-28,7cb935c on the final database of top-eco-vt,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,views in build/handoff with the model arc check passing (6 models) and one mirrored tile cell; tile-to-top FAIL at 8 of 16 positions: setup into tiles 0 1 3 5 6 12 14 15 at SS (worst -58.2 ps tile 15) and hold out of tiles 3 12 14 at FF in both modes (worst -6.9 ps)
+tile-rebuild-25,2026-12-28,a669a9e (RTL of a669a9e; scan swap of 6de405c),ptt_tile,synthesis to GDS ECO and views from an empty folder (make tile),+1.1,,+5.8,0,0,5780.2,39370,scan swap connected 54 test enables and left none; 75 min; figures equal to tile-signoff-freeze
+tile-signoff-25,2026-12-28,a669a9e on the tile of tile-rebuild-25,ptt_tile,whole sign-off run (signoff 1.6d; -j 3; 44 min),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 28 checks; record check passes (every figure equal to the freeze build's)
+bench-start-25,2026-12-28,21ce3fe (RTL of a669a9e),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,test=hold adds the cases of issue 25 defect 1 (one group of sector 5 numbered 36 back; three of sector 12 numbered behind the furthest) with a res_end deadline of 177 cycles; fails on the bank control of 6de405c (event 86: no res_end within 177 cycles) and passes on a669a9e (35 to 43 cycles); top 100%/99.76% and 30 of 30 + 20 of 20; bench_cycles_per_event 51
+top-rebuild-25,2026-12-28,a669a9e (RTL of a669a9e; tile of tile-rebuild-25),ptt_top,synthesis to the ECO's final database from an empty folder (make eco-top; router 12 threads),-37.9,-2653.5,-13.5,0,0,,72424,FLW-0903 connected 1053 test enables and left 1 (the AXI gate on test_mode); tree stage 1160 hold buffers; GRT no overflow 1768484 um 232 hold and 94 shift cells 260 track inputs left; router 0 markers 1572603 um in 31 min; ECO timer setup -55.8 to -37.9 after 366 swaps; 403 hold cells and 261 track input registers refused (window narrower than one cell); ECO router 0 markers after 4 passes; check-capture passes on final.v
+top-signoff-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,whole sign-off run (signoff 1.6d; -j 10; 78 min); then --record on the checks of the recorded figures,-37.7,-2656.5,-14.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed record (earlier build's figures); open slack (setup -37.7 at 128; hold FF -13.4 func at 257 and -14.4 shift at 260 track inputs) electrical (8 slew pins) clocks (3 pins 94.1 ps at TT; port skew 52.3 ps) drc (2 V1.S.2 on 586 windows); 81760 placed cells; IR 1.52%; power 287.6 mW; clock skew 118.8 ps
+views-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,model arc check passes (6 models) and one mirrored tile cell; tile-to-top FAIL at 8 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -39.6 ps tile 1) and hold out of tile 3 at FF in both modes (-0.7 ps)
