@@ -217,8 +217,8 @@ insertion of 196.5 to 268.2 ps (the tile's SS model of run
 tile-rebuild-25). These arrivals are without derates, in the set-up of the
 models of run views-25. The skew across the hierarchy, over every register
 and SRAM clock pin of the block in the flat timing of both netlists, is
-179.4 ps at SS and 127.6 ps at FF, against a limit of 100 ps (``make
-flat-timing``, run top-signoff-vt). Sign-off gives 118.8 ps of skew among
+159.1 ps at SS and 117.9 ps at FF, against a limit of 100 ps (``make
+flat-timing``, run top-signoff-25). Sign-off gives 118.8 ps of skew among
 the top's own registers, without the SRAM pins and the tiles' registers
 (run top-signoff-25).
 

@@ -1,5 +1,5 @@
-Both levels built again with the three mends of issue 25, and signed off
-=======================================================================
+Both levels built again with the mends of issue 25, and their sign-off
+======================================================================
 
 The build folder of this session was empty, so the routed top of run
 top-eco-vt was not there to take an ECO. Both levels were therefore built
@@ -148,3 +148,49 @@ slack,size,placement,routing,constrained,exceptions,power``,
 fall matches in kind the mend of defect 2, after which the AXI answer and
 ready registers no longer take the synchronizer's output, which the
 bounded ``rst_n`` paths reach, as data.
+
+Flat timing, tile-to-top timing and targets
+-------------------------------------------
+
+``make -k -j 2 flat-timing`` with ``TOP_SIGNOFF`` and ``TILE_SIGNOFF`` at
+the folders of runs top-signoff-25 and tile-signoff-25, ``make
+tile-top-timing`` on the views of ``make views`` built from this ECO's
+final database (run views-25), and ``make check-targets`` on the same
+folders:
+
+.. code-block:: text
+
+   func SS  FAIL  setup      worst -39.6 ps, 390 failing endpoints
+   func SS  PASS  hold       worst 9.0 ps, 0 failing endpoints
+   func SS  FAIL  skew       159.1 ps over 94915 sinks, limit 100.0 ps
+   func FF  PASS  setup      worst 84.4 ps, 0 failing endpoints
+   func FF  FAIL  hold       worst -2.1 ps, 2 failing endpoints
+   func FF  FAIL  skew       117.9 ps over 94915 sinks, limit 100.0 ps
+   shift SS PASS  setup      worst 2423.4 ps; hold worst 9.0 ps
+   shift FF FAIL  hold       worst -2.1 ps, 2 failing endpoints (setup worst 3120.0 ps)
+
+   skew 159.1 ps, earliest g_bank[9].u_bank.u_sram/clk (590.0),
+   latest g_tile[15].u_tile/u_capture.g_lane[1].phi_offset[5]$_DFF_P_/CLK (749.1)
+   top registers 604.7 to 730.4 ps; tiles' registers from 648.7 (tile 10) to 749.1 (tile 15)
+
+   tile-to-top: 9 position, mode and corner figures with negative slack, 0 missing
+   setup into tiles 0, 1, 6, 9, 11, 12, 15 at SS (worst -39.6 ps, tile 1);
+   hold out of tile 3 at FF (-0.7 ps), in both modes; shift setup passes at every position
+
+   PASS  slvt ptt_top           9.6% (7823 of 81760 standard cells), limit 28%
+   PASS  channels               10.26 to 10.26 um over 14 channels, limit 12 um
+
+The flat figures differ from those of run top-signoff-vt (setup -58.2 ps
+into 8 tiles, FF hold -6.9 ps, skew 179.4 ps at SS) as the build does;
+none of them was worked on in this run.
+
+Not run or not checked
+----------------------
+
+No closure step was added or changed: issue 25 asks for the three mends
+alone, so the setup, hold, slew, clock and DRC misses above stay open with
+their rows in ``signoff/pending``. ``make signoff`` was not run end to end;
+the stages ran as ``make tile``, ``make eco-top``, the sign-off runs and
+the scripts named above. The ECO's hold step refused the track input
+registers for want of window, and the cause of the narrower window in this
+build was not traced.

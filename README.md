@@ -14,92 +14,110 @@ an AXI4-Lite register file.
 
 ![The routed top, 768.1 x 379.9 um: M2 and M3 from its GDS with the tile's GDS merged](doc/images/ptt_top_routed.png)
 
-The picture is the routed top after its ECO (run top-eco-vt, flow of
-7cb935c), drawn from its GDS by `scripts/gds_picture.py`: the sixteen
+The picture is the routed top after its ECO (run top-rebuild-25, commit
+a669a9e), drawn from its GDS by `scripts/gds_picture.py`: the sixteen
 tiles, the SRAMs (white) in the spine, and the west end zone at the left.
 
 ## Status
 
-The tile passed a whole sign-off run (SIGNOFF PASS, 27 checks) at the
-freeze commit (run tile-signoff-freeze). The top is not signed off: its
-whole sign-off run on the routed top of the frozen RTL (run
-top-signoff-vt, flow of 7cb935c) ends SIGNOFF FAIL. Of its checks, 25 pass,
-among them routing with no violation, LVS, drop, power, hold in both modes
-at every corner and the netlist simulations. Setup misses by 11.1 ps at 17
-endpoints, 8 pins exceed the slew limit, one clock pin exceeds the clock
-slew limit at TT and the deck finds one marker; `signoff/pending` gives
-each with its cause. The run also failed its record check, since
-`runs/signoff.csv` held an older build's figures; they were recorded again
-afterwards (run top-signoff-vt). The hand-off views of that database were
-written again at c085182, which corrects the models' clock insertion (run
-views-eco-vt). Figures come from the run and commit named
-in each row; `runs/runs.csv` lists every run and `runs/history.md` the
-earlier status and pictures.
+Both levels were built again from an empty folder at commit a669a9e, which
+holds the three mends of issue 25 (runs tile-rebuild-25 and
+top-rebuild-25), and each had a whole sign-off run. The tile passed
+(SIGNOFF PASS, 28 checks, run tile-signoff-25), with every figure equal to
+that of the freeze build. The top is not signed off: its run ends SIGNOFF
+FAIL (run top-signoff-25). Of its checks, 25 pass, among them routing with
+no violation, LVS, IR drop, power, equivalence, the bench, coverage,
+mutants and the netlist simulations. Setup misses by 37.7 ps at 128
+endpoints, hold at the track input registers by 13.4 ps at FF (14.4 ps in
+shift mode), 3 clock pins exceed the clock slew limit at TT, the port
+registers' skew exceeds its limit, 8 pins exceed the slew limit and the
+deck finds 2 markers. `signoff/pending` gives each with its cause. This
+build is worse than the earlier one of run top-signoff-vt (setup -11.1 ps,
+hold passing), whose database was not on this machine: the same flow placed and
+routed the changed netlist differently, and at the track input registers
+the window between setup and hold is now narrower than one delay cell, so
+the hold ECO could not repair them. The run also failed its
+record check, since `runs/signoff.csv` held the earlier build's figures;
+they were recorded again afterwards (run top-signoff-25). Figures come
+from the run and commit named in each row; `runs/runs.csv` lists every run
+and `runs/history.md` the earlier status and pictures.
 
 | Target | Requirement | Current figure | Run, commit |
 |---|---|---|---|
-| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -11.1 ps at 17 endpoints (concentrator to east merge; -23.2 ps at 32 on the freeze build) | tile-signoff-freeze; top-signoff-vt, 7cb935c |
-| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top +1.0 ps, every mode and corner (-13.2 ps at 255 track inputs on the freeze build) | tile-signoff-freeze; top-signoff-vt |
-| skew across the hierarchy | at most 100 ps | miss: 179.4 ps at SS, 127.6 ps at FF (flat, tile registers at pin plus insertion); sign-off's clock skew 148.2 ps | top-signoff-vt (`make flat-timing`) |
-| track inputs, 580 ps in and out | slack >= 0 | setup +5.5 ps at SS, hold +4.0 ps at FF and +30.5 ps at SS | top-signoff-vt |
-| cluster inputs, 400 ps | slack >= 0 | setup +19.6 ps at SS, hold +5.1 ps at FF and +8.8 ps at SS | top-signoff-vt |
-| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | result-lanes, c6c1399 |
+| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -37.7 ps at 128 endpoints (concentrators to east merge; track inputs -1.3 ps) | tile-signoff-25; top-signoff-25, a669a9e |
+| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top -13.4 ps func and -14.4 ps shift at FF, at 257 and 260 endpoints, all track input registers but one (u_east.g_shared.position[11], -2.1 ps); func +6.2 ps at SS and +2.6 ps at TT, shift +6.2 ps and +1.3 ps | tile-signoff-25; top-signoff-25 |
+| skew across the hierarchy | at most 100 ps | miss: 159.1 ps at SS, 117.9 ps at FF (flat, tile registers at pin plus insertion); sign-off's clock skew 118.8 ps | top-signoff-25 (`make flat-timing`) |
+| track inputs, 580 ps in and out | slack >= 0 | miss: setup -1.3 ps at SS, hold -13.4 ps at FF and +32.4 ps at SS | top-signoff-25 |
+| cluster inputs, 400 ps | slack >= 0 | setup +9.3 ps at SS, hold +5.4 ps at FF and +6.2 ps at SS | top-signoff-25 |
+| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | top-signoff-25 (bench) |
 | bank read to comparator input | at most 4 cycles | 3 cycles on every read | bench-probes (second bench, every run) |
 | tile result port to output port | at most 5 cycles | 5 cycles without contention | bench-probes |
 | tile outline and utilization | about 1:2, 58% | 69.228 x 137.970 um; 57.8% placed, 62.7% final | tile-signoff-rebuild |
-| top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-targets` on top-signoff-vt |
-| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 71,629 at the freeze (size passes, ceiling 112,000), 81,719 placed; 656,661 over all levels | tile-signoff-freeze; top-signoff-vt |
-| detailed routing | no violation | router: no marker (ECO's router after 4 passes); sign-off's routing check: no violation | top-eco-vt; top-signoff-vt |
-| DRC deck | nothing beyond a stock block's classes | 1 marker (V1.S.2) on a draw of 586 of 2,926 windows | top-signoff-vt |
-| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS passes | views-eco-vt; top-signoff-vt |
-| SLVT share | at most 28% of cells | tile 17.4%; top 9.2% | `make check-targets` on top-signoff-vt |
-| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.45% (10.2 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-vt |
-| tile-to-top timing at every position | positive slack | miss at 8 of 16 positions: setup into all 8 at SS (worst -58.2 ps, tile 15), hold out of 3 at FF in both modes (worst -6.9 ps) | views-eco-vt (`make tile-top-timing`) |
-| clock pin slew at TT | at most 60 ps | tile 32 ps; top 61.6 ps at 1 of 21,027 pins (55.8 ps on the freeze build) | tile-signoff-freeze; top-signoff-vt |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20 (29 of 30 by the design's own bench, which cannot see the survivor at the ports); tile 100% and 100%, 30 of 30 and 20 of 20 | bench-mutant-reset, 97ac821; result-lanes |
+| top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-targets` on top-signoff-25 |
+| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 72,424 (size passes, ceiling 112,000), 81,760 placed; 657,492 over all levels | tile-signoff-25; top-signoff-25 |
+| detailed routing | no violation | router: no marker (ECO's router after 4 passes); sign-off's routing check: no violation | top-rebuild-25; top-signoff-25 |
+| DRC deck | nothing beyond a stock block's classes | 2 markers (V1.S.2) on a draw of 586 of 2,926 windows | top-signoff-25 |
+| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS passes | views-25; top-signoff-25 |
+| SLVT share | at most 28% of cells | tile 17.4%; top 9.6% | `make check-targets` on top-signoff-25 |
+| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.52% (10.6 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-25 |
+| tile-to-top timing at every position | positive slack | miss at 8 of 16 positions: setup into tiles 0, 1, 6, 9, 11, 12 and 15 at SS (worst -39.6 ps, tile 1), hold out of tile 3 at FF in both modes (-0.7 ps) | views-25 (`make tile-top-timing`) |
+| clock pin slew at TT | at most 60 ps | tile 32 ps; top 94.1 ps at 3 of 21,139 pins | tile-signoff-freeze; top-signoff-25 |
+| port register skew | at most 44.55 ps | top 52.3 ps at SS (3 of 1,008 port registers late) | top-signoff-25 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20; tile 100% and 100%, 30 of 30 and 20 of 20 | top-signoff-25; tile-signoff-25 |
 
 Closed:
 
-* The tile, signed off; its flow repeats exactly from an empty folder.
-* The RTL at full size, frozen at 2f36e95, and its bench, coverage and
-  mutants, with the fixed latencies, each extrapolator lane's table reads
-  and the SRAM enables under reset checked in every run of a second bench.
+* The tile, signed off again on the RTL of a669a9e; its flow repeats
+  exactly from an empty folder.
+* The RTL at full size and its bench, coverage and mutants, with the fixed
+  latencies, each extrapolator lane's table reads and the SRAM enables
+  under reset checked in every run of a second bench.
+* Issue 25: matching starts once the sector's furthest group number is at
+  or after the event, so a group numbered behind the previous ones no
+  longer holds an event back (bench `test=hold`, which fails on the bank
+  control of 6de405c); the AXI side takes the core reset from a `clk`
+  register behind the synchronizer and decides each read answer in one
+  register (`make check-reset-view`, which fails on the RTL of 6de405c);
+  the flow moves to `scan_en` only the clock gate test enables that
+  synthesis tied low, so the AXI gate stays on `test_mode` and `axi_clk`
+  equals `clk` in capture (`make check-capture`, which fails with the scan
+  swap of 3e26603, passes on the final netlist of run top-rebuild-25). The
+  Interface Datasheet and the Specification state the AXI readies' figure
+  of three `clk` cycles and the start rule.
 * The top's clock tree as a designed structure, built by the project's
   own script, with each region's section matched again on the routed wires
   and the scan chains ordered by clock leaf.
 * Detailed routing of the top to the router's end, with no marker, and
   LVS with no short.
-* Hold of both modes at every corner, the track input window (review
-  finding S11) included: repaired on the global routes and in the routed
-  ECO, whose router runs to its end.
 * The hand-off views (`make views`), the integration notes and the
   tile-to-top timing report (`make tile-top-timing`), built on the routed
-  top of run top-eco-vt (run views-eco-vt); the models' clock insertion
-  now counts the tiles' own trees, which the model writer left out at FF.
+  top of run top-rebuild-25 (run views-25).
 
 Open:
 
-* Setup at SS at 17 endpoints (-11.1 ps), from the concentrator of column
-  4 to the east merge on column 7's tree, every cell on it SLVT.
-* 8 slew pins: 7 are the first buffers of `clu_*` inputs, whose ports lie
-  under the south tile row; one clock pin at 61.6 ps at TT; one DRC marker
-  (V1.S.2).
-* The skew across the hierarchy (179.4 ps at SS), and the tile-to-top
-  timing at 8 positions: flat timing finds setup misses into the tiles
-  (worst -58.2 ps) where sign-off, which times the tiles by their Liberty
-  model, finds none. On the worst path the model's scalar setup check
-  reads 79.8 ps less than the flat path: 34.7 ps of derates on the tile's
-  own paths, and 45.1 ps mostly from the slow slew (169.5 ps) that the top
-  brings to the tile pin; with a 25 ps slew there the flat path gains 34.1
-  ps (run top-eco-vt).
+* Setup at SS at 128 endpoints (-37.7 ps), from the concentrators to the
+  east merge on column 7's tree, after the ECO's threshold swaps found no
+  further cell; and the track input window: setup -1.3 ps at SS and hold
+  -13.4 ps at FF, narrower than one delay cell's cost, where the earlier
+  build had setup +5.5 ps and hold +4.0 ps.
+* 8 slew pins (5 first buffers of `clu_*` inputs under the south tile row,
+  2 long wires to the banks' `lost_pulse` registers, one AND2 input); 3
+  clock pins over 60 ps at TT (94.1 ps); the port registers' skew (52.3
+  ps); 2 DRC markers (V1.S.2).
+* The skew across the hierarchy (159.1 ps at SS) and the tile-to-top
+  timing at 8 positions: flat timing finds setup misses into 7 tiles
+  (worst -39.6 ps, 390 endpoints) and 2 hold misses at FF (worst -2.1 ps)
+  that sign-off, which times the tiles by their Liberty model, does not.
 * `make signoff` end to end from an empty folder, and release 1.0.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 2f36e95, which holds the curvature table's
+The RTL was frozen at commit 2f36e95, which holds the curvature table's
 copies (a8491a8, review finding S10), the shared result lanes (c6c1399,
 finding S15) and the copies' registered write decision (38c9fc4, finding
-S17). The top of run top-eco-vt is built on it. The outlines are
+S17). Commit a669a9e adds the two RTL mends of issue 25 (the start test
+and the AXI side's view of the core reset), and both levels of runs
+tile-rebuild-25 and top-rebuild-25 are built on it. The outlines are
 those of the freeze, and sign-off bounds the die area by them.
 
 | Level | Die (um) | Die area goal (um2) |
