@@ -108,6 +108,12 @@ Open:
   timing at 8 positions: flat timing finds setup misses into 7 tiles
   (worst -39.6 ps, 390 endpoints) and 2 hold misses at FF (worst -2.1 ps)
   that sign-off, which times the tiles by their Liberty model, does not.
+* The AXI reset synchronizer's output (`axi_hold`) reaches the AXI
+  channel registers as data through the masked handshakes. By reasoning
+  alone, and with no test, this is harmless: those registers take the
+  synchronous reset from the plain stages while the ports are masked, and
+  the write to the core is decided once in `u_regs`. `make
+  check-reset-view` covers the core reset only.
 * `make signoff` end to end from an empty folder, and release 1.0.
 
 ## RTL
