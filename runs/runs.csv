@@ -66,7 +66,7 @@ top-signoff-vt,2026-12-28,7cb935c on the final database of top-eco-vt,ptt_top,wh
 views-eco-vt,2026-12-28,7cb935c on the final database of top-eco-vt,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,views in build/handoff with the model arc check passing (6 models) and one mirrored tile cell; tile-to-top FAIL at 8 of 16 positions: setup into tiles 0 1 3 5 6 12 14 15 at SS (worst -58.2 ps tile 15) and hold out of tiles 3 12 14 at FF in both modes (worst -6.9 ps)
 tile-rebuild-25,2026-12-28,a669a9e (RTL of a669a9e; scan swap of 6de405c),ptt_tile,synthesis to GDS ECO and views from an empty folder (make tile),+1.1,,+5.8,0,0,5780.2,39370,scan swap connected 54 test enables and left none; 75 min; figures equal to tile-signoff-freeze
 tile-signoff-25,2026-12-28,a669a9e on the tile of tile-rebuild-25,ptt_tile,whole sign-off run (signoff 1.6d; -j 3; 44 min),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 28 checks; record check passes (every figure equal to the freeze build's)
-bench-start-25,2026-12-28,21ce3fe (RTL of a669a9e),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,test=hold adds the cases of issue 25 defect 1 (one group of sector 5 numbered 36 back; three of sector 12 numbered behind the furthest) with a res_end deadline of 177 cycles; fails on the bank control of 6de405c (event 86: no res_end within 177 cycles) and passes on a669a9e (35 to 43 cycles); top 100%/99.76% and 30 of 30 + 20 of 20; bench_cycles_per_event 51
+bench-start-25,2026-12-28,21ce3fe (RTL of a669a9e),ptt_top,lock design bench coverage mutants (signoff 1.6d),,,,,,,,test=hold adds the cases of the start test after an older-numbered group (one group of sector 5 numbered 36 back; three of sector 12 numbered behind the furthest) with a res_end deadline of 177 cycles; fails on the bank control of 6de405c (event 86: no res_end within 177 cycles) and passes on a669a9e (35 to 43 cycles); top 100%/99.76% and 30 of 30 + 20 of 20; bench_cycles_per_event 51
 top-rebuild-25,2026-12-28,a669a9e (RTL of a669a9e; tile of tile-rebuild-25),ptt_top,synthesis to the ECO's final database from an empty folder (make eco-top; router 12 threads),-37.9,-2653.5,-13.5,0,0,,72424,FLW-0903 connected 1053 test enables and left 1 (the AXI gate on test_mode); tree stage 1160 hold buffers; GRT no overflow 1768484 um 232 hold and 94 shift cells 260 track inputs left; router 0 markers 1572603 um in 31 min; ECO timer setup -55.8 to -37.9 after 366 swaps; 403 hold cells and 261 track input registers refused (window narrower than one cell); ECO router 0 markers after 4 passes; check-capture passes on final.v
 top-signoff-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,whole sign-off run (signoff 1.6d; -j 10; 78 min); then --record on the checks of the recorded figures,-37.7,-2656.5,-14.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed record (earlier build's figures); open slack (setup -37.7 at 128; hold FF -13.4 func at 257 and -14.4 shift at 260 track inputs) electrical (8 slew pins) clocks (3 pins 94.1 ps at TT; port skew 52.3 ps) drc (2 V1.S.2 on 586 windows); 81760 placed cells; IR 1.52%; power 287.6 mW; clock skew 118.8 ps; flat timing func SS setup -39.6 (390) into 7 tiles; FF hold -2.1 (2); skew 159.1 SS 117.9 FF; SLVT top 9.6%
 views-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,model arc check passes (6 models) and one mirrored tile cell; tile-to-top FAIL at 8 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -39.6 ps tile 1) and hold out of tile 3 at FF in both modes (-0.7 ps)

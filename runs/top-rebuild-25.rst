@@ -1,5 +1,5 @@
-Both levels built again with the mends of issue 25, and their sign-off
-======================================================================
+Both levels built again with the start test, reset view and scan swap mends, and their sign-off
+==============================================================================================
 
 The build folder of this session was empty, so the routed top of run
 top-eco-vt was not there to take an ECO. Both levels were therefore built
@@ -187,8 +187,8 @@ none of them was worked on in this run.
 Not run or not checked
 ----------------------
 
-No closure step was added or changed: issue 25 asks for the three mends
-alone, so the setup, hold, slew, clock and DRC misses above stay open with
+No closure step was added or changed in this run, which carried the three
+mends alone, so the setup, hold, slew, clock and DRC misses above stay open with
 their rows in ``signoff/pending``. ``make signoff`` was not run end to end;
 the stages ran as ``make tile``, ``make eco-top``, the sign-off runs and
 the scripts named above. The ECO's hold step refused the track input

@@ -96,8 +96,8 @@ insertion, shared trunk included, not only on the unshared part. With a
 mean arrival of about 600 ps at SS the reference register alone lies
 80 ps between its late and early edges, so the track inputs' hold, whose
 minimum input delay is 0, misses by about that much however the tree is
-shaped. The arithmetic of issue 16 rests on the unshared part and
-understates the cost; the measure that counts is the total insertion.
+shaped. An estimate that counts the unshared part alone understates the
+cost; the measure that counts is the total insertion.
 Moving ``clk`` to the middle cut about 95 ps of it.
 
 The tile's tree
@@ -217,8 +217,8 @@ against the old tree on the global routes of run top-rebuild:
 The global routes spread the registers further than the placement
 estimate did (skew 121.5 ps at SS at the tree stage), since the estimate
 takes every clock wire as M5: columns 2 and 7 reach 774 and 786 ps. The
-worst setup path at SS runs into tile 0's ``main_ready`` pin. The aims of
-issue 16 for the tree are not met: skew across the hierarchy is 183.5 ps
+worst setup path at SS runs into tile 0's ``main_ready`` pin. The tree's
+aims are not met: skew across the hierarchy is 183.5 ps
 at SS and 128.5 ps at FF against 100 ps, and hold repair took 7,562
 cells (7,057 after the tree, 505 on the global routes). Against the old
 tree, skew is about half, the mean register arrival 200 ps lower, hold at

@@ -178,6 +178,7 @@ global_route -start_incremental
 # A buffer of a section gives about 23.5 ps at SS (BUFx12 into the next
 # one); an existing section gives its own figure.
 set default_delay 23.5
+
 set report [open $dir/clock_tune.txt w]
 puts $report [format "# target %.1f ps (tile registers, insertion %.1f ps), SS, extracted" $target $insertion]
 puts $report "# region sections mean_before offset change"
@@ -255,11 +256,15 @@ dict for {region entry} $regions {
 close $report
 utl::info FLW 1136 "[llength $added] section buffers added, $removed removed, target [format %.1f $target] ps."
 
+# The leaves inside the regions: port registers held to the mean arrival,
+# clock pin slew, and setup skew (flow/top/clock_leaves.tcl)
+source [file dirname [info script]]/clock_leaves.tcl
+
 # -----------------------------------------------------------------------------
 # Legalization and global routes of the changed nets
 # -----------------------------------------------------------------------------
 
-# Only the new buffers move.
+# Only the new buffers move; threshold swaps keep their cells in place.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
