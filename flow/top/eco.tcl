@@ -48,11 +48,13 @@ set slow_gain 1.45
 # Setup slack that a delay cell leaves at the slow corner, for the wire of
 # its new net. The cell sits on the endpoint's pin, so the net that it
 # takes over keeps its route, and the new net is a few um long; the cost of
-# each cell already counts 5% of wire. At 25 ps (the guard on the global
-# routes, whose slack lists are estimates) the smallest cell (HB1 SLVT,
-# 18.5 ps at the slow corner) was refused at 111 track input registers that
-# had 29.8 to 39.5 ps of setup slack (run top-eco-vt).
-set setup_guard_ps 10.0
+# each cell already counts 5% of wire. This session's timer came within
+# 0.2 ps of sign-off's at the worst setup and hold endpoints (runs
+# top-rebuild-25 and top-signoff-25). At 10 ps the smallest cell (HB1
+# SLVT, 18.5 ps at the slow corner) was refused at 36 track input
+# registers that missed hold by up to 1.8 ps with 25 to 28 ps of setup
+# slack (run top-eco-ports).
+set setup_guard_ps 4.0
 set rounds 6
 
 # -----------------------------------------------------------------------------
@@ -166,7 +168,63 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack at the fast corner, [expr {[llength $todo] - [llength $paths]}] more listed, $inserted delay cells added."
   if {$inserted == 0} break
 }
+# -----------------------------------------------------------------------------
+# Delay cells off the setup path
+# -----------------------------------------------------------------------------
+
+# An endpoint that misses hold and whose setup slack affords no delay cell
+# at its pin can still take one in front of the last cell of its hold path,
+# on the input that the hold path enters, where the setup path runs
+# through another input. On the top of run top-eco-ports the east merge's
+# u_east.out_data[5] missed hold by 7.7 ps through a four-cell bypass from
+# a concentrator while its setup path had 20 levels. The setup slack
+# through that input at the slow corner is taken as the endpoint's own
+# plus 1.5 times the difference that this session finds at the fast corner
+# (the slow corner's cell delays are 1.6 to 2 times the fast ones).
+set side_ratio 1.5
+set side_cells 0
+dict for {name reason} $unmendable {
+  if {$reason eq "output port"} continue
+  set pin [sta::find_pin $name]
+  set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} continue
+  set need [expr {$hold_margin_ps - [get_property $path slack]}]
+  if {$need <= $hold_margin_ps} continue
+  set points [get_property $path points]
+  if {[llength $points] < 4} continue
+  set side [get_property [lindex $points end-2] pin]
+  if {[get_property $side is_port] || [get_property $side direction] ne "input"} continue
+  # Each search frees the paths of the one before.
+  set own [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $own]} continue
+  set own_slack [get_property [lindex $own 0] slack]
+  set through [find_timing_paths -through $side -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $through]} continue
+  set gain [expr {[get_property [lindex $through 0] slack] - $own_slack}]
+  # Delay cells that the rounds put on the endpoint's pin lie on both paths.
+  set setup [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
+                   - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
+  set budget [expr {$setup + $side_ratio * $gain - $setup_guard_ps}]
+  set choice [choose_delay_cell $need $budget]
+  if {$choice eq ""} {
+    dict set unmendable $name "$reason; off the setup path at [get_full_name $side], [format %.1f $budget] ps"
+    continue
+  }
+  lassign $choice cell delay cost
+  dict set touched [insert_delay_cell $side $cell eco_hold_side_[incr side_cells]] 1
+  incr cells
+  set after [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  set now [expr {[llength $after] ? [format %.2f [get_property [lindex $after 0] slack]] : "none"}]
+  dict set unmendable $name "$reason; [lindex $choice 0] at [get_full_name $side] (setup there about [format %.1f [expr {$budget + $setup_guard_ps}]] ps; hold slack now $now ps, new net unrouted)"
+}
+utl::info FLW 1173 "$side_cells delay cells off the setup path."
+set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack \
+  -slack_max $hold_margin_ps]
+
 set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+foreach path [lrange $paths 0 9] {
+  utl::info FLW 1174 "Under the margin: [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]] ps."
+}
 utl::info FLW 998 "$cells delay cells added; [dict size $unmendable] endpoints left; worst hold slack $worst ps before legalization."
 
 set out [open $dir/unmended.txt w]
