@@ -21,8 +21,9 @@ tiles, the SRAMs (white) in the spine, and the west end zone at the left.
 ## Status
 
 Both levels were built again from an empty folder at commit a669a9e, which
-holds the three mends of issue 25 (runs tile-rebuild-25 and
-top-rebuild-25), and each had a whole sign-off run. The tile passed
+holds three repairs: the start test after an older-numbered group, the AXI
+side's view of the core reset and the scan swap of clock gate test enables
+(runs tile-rebuild-25 and top-rebuild-25), and each had a whole sign-off run. The tile passed
 (SIGNOFF PASS, 28 checks, run tile-signoff-25), with every figure equal to
 that of the freeze build. The top is not signed off: its run ends SIGNOFF
 FAIL (run top-signoff-25). Of its checks, 25 pass, among them routing with
@@ -72,16 +73,18 @@ Closed:
 * The RTL at full size and its bench, coverage and mutants, with the fixed
   latencies, each extrapolator lane's table reads and the SRAM enables
   under reset checked in every run of a second bench.
-* Issue 25: matching starts once the sector's furthest group number is at
-  or after the event, so a group numbered behind the previous ones no
-  longer holds an event back (bench `test=hold`, which fails on the bank
-  control of 6de405c); the AXI side takes the core reset from a `clk`
-  register behind the synchronizer and decides each read answer in one
-  register (`make check-reset-view`, which fails on the RTL of 6de405c);
-  the flow moves to `scan_en` only the clock gate test enables that
-  synthesis tied low, so the AXI gate stays on `test_mode` and `axi_clk`
-  equals `clk` in capture (`make check-capture`, which fails with the scan
-  swap of 3e26603, passes on the final netlist of run top-rebuild-25). The
+* The three repairs. The start test after an older-numbered group:
+  matching starts once the sector's furthest group number is at or after
+  the event, so a group numbered behind the previous ones no longer holds
+  an event back (bench `test=hold`, which fails on the bank control of
+  6de405c). The AXI side's view of the core reset: the AXI side takes the
+  core reset from a `clk` register behind the synchronizer and decides
+  each read answer in one register (`make check-reset-view`, which fails
+  on the RTL of 6de405c). The scan swap of clock gate test enables: the
+  flow moves to `scan_en` only the clock gate test enables that synthesis
+  tied low, so the AXI gate stays on `test_mode` and `axi_clk` equals
+  `clk` in capture (`make check-capture`, which fails with the scan swap
+  of 3e26603, passes on the final netlist of run top-rebuild-25). The
   Interface Datasheet and the Specification state the AXI readies' figure
   of three `clk` cycles and the start rule.
 * The top's clock tree as a designed structure, built by the project's
@@ -121,8 +124,8 @@ Open:
 The RTL was frozen at commit 2f36e95, which holds the curvature table's
 copies (a8491a8, review finding S10), the shared result lanes (c6c1399,
 finding S15) and the copies' registered write decision (38c9fc4, finding
-S17). Commit a669a9e adds the two RTL mends of issue 25 (the start test
-and the AXI side's view of the core reset), and both levels of runs
+S17). Commit a669a9e adds two RTL repairs (the start test after an
+older-numbered group and the AXI side's view of the core reset), and both levels of runs
 tile-rebuild-25 and top-rebuild-25 are built on it. The outlines are
 those of the freeze, and sign-off bounds the die area by them.
 
