@@ -13,16 +13,16 @@ ptt_tile,synth_cells,39370
 ptt_tile,timed_endpoints,23409
 ptt_tile,wire_length_um,212483
 ptt_top,bench_cycles_per_event,51
-ptt_top,cell_area_um2,15215.7
+ptt_top,cell_area_um2,15249.6
 ptt_top,core_area_um2,289480
 ptt_top,die_area_um2,291792
 ptt_top,excepted_endpoints,198
 ptt_top,exceptions,9
-ptt_top,hold_slack_ns,-0.014363
+ptt_top,hold_slack_ns,0.000425
 ptt_top,max_delays_ns,14.891
 ptt_top,period_ns,0.891
-ptt_top,power_mw,287.606
-ptt_top,setup_slack_ns,-0.037739
+ptt_top,power_mw,288.018
+ptt_top,setup_slack_ns,-0.036065
 ptt_top,synth_cells,72424
 ptt_top,timed_endpoints,103378
-ptt_top,wire_length_um,1.57283e+06
+ptt_top,wire_length_um,1.57375e+06
