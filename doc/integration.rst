@@ -18,22 +18,23 @@ are specified in the Tulle-PTT Interface Datasheet, and the clocking,
 pipeline and floorplan in the Tulle-PTT Specification. These notes give
 what is needed to place, connect and time the block at the chip level.
 
-The tile is signed off (run tile-signoff-25). The top is not yet signed
-off. The views described here were built by ``make views`` (run views-25)
-from the top built again from synthesis and routed, after its ECO (run
-top-rebuild-25). The ECO matches the clock sections again on the routed
-wires, moves the cells of the paths that miss setup and the drivers of the
-pins over the slew limit to faster threshold variants, and repairs hold in
-both modes. The whole sign-off run of that database (run top-signoff-25)
-ends in SIGNOFF FAIL. Routing, LVS and the static drop pass. Setup misses
-by 37.7 ps at 128 endpoints at SS. Hold misses at FF by up to 13.4 ps in
-``func`` and 14.4 ps in ``shift``, at the track input registers and one
-other endpoint. The port registers' clock skew is 52.3 ps at SS against
-44.55 ps, 8 pins exceed the slew limit at SS, and three clock pins exceed
-the clock slew limit at TT (94.1 ps against 60 ps). The deck finds two
-markers (V1.S.2) in the windows that it drew, and the record check fails
-because the recorded figures are an older build's. Each figure below names
-its run, and the few that come from an older database say so.
+The tile is signed off (runs tile-signoff-25 and tile-signoff-ports, with
+equal figures). The top is not yet signed off. Its current layout is that
+of run top-eco-ports, built from an empty folder at commit 7c56509, whose
+ECO matches the clock sections again on the routed wires, holds the port
+register leaves and the clock pin slew within their limits, moves the
+track input paths and the cells of the paths that miss setup to faster
+threshold variants, and repairs hold in both modes. Its whole sign-off
+run (run top-signoff-ports) ends in SIGNOFF FAIL. Routing, LVS and the
+static drop pass, hold passes at every corner in both modes, the port
+registers' clock skew is 38.3 ps at SS against 44.55 ps and the clock pin
+slew 49.9 ps at TT. Setup misses by 36.1 ps at 258 track input registers
+at SS, 8 pins exceed the slew limit at SS, and the deck finds two markers
+(V1.S.2). ``make views`` and ``make tile-top-timing`` were run on this
+layout (run views-ports). The other figures below are still those of run
+views-25 and of the sign-off run top-signoff-25, on the earlier layout of
+run top-rebuild-25, whose routing is the same up to the ECO. Each figure
+names its run.
 
 2. Hand-off views
 =================
@@ -229,11 +230,11 @@ the far side of a port should therefore be clocked at that register's
 insertion. For ``u_curv_table.g_copy[1].copy_entry[4]`` that is 612.7 ps
 early and 632.7 ps late at SS without derates (run views-25), between the
 earliest and latest figures above. Sign-off gives the mean clock arrival
-of the port registers as 631.2 ps at SS, 495.6 ps at TT and 416.5 ps at
-FF, and a port register may lie at most 44.55 ps from it. At SS 3 of the
-1,008 port registers lie farther, up to 52.3 ps late
-(``u_cluster_ingress.port_data[106]``). At TT and FF every port register
-lies within 43.2 and 37.6 ps of the mean (run top-signoff-25). The models
+of the port registers as 631.3 ps at SS, 495.8 ps at TT and 416.7 ps at
+FF, and a port register may lie at most 44.55 ps from it. Every one of the
+1,008 port registers lies within 38.3 ps at SS, 35.1 ps at TT and 33.0 ps
+at FF (``u_cluster_ingress.port_data[206]`` the farthest, run
+top-signoff-ports). The models
 were written without a driving cell on the clock port, so the chip's own
 clock driver is not in them.
 
@@ -548,25 +549,22 @@ hold slack of every path between each tile and the rest of the block, in
 both modes at SS and FF, one corner a session. It fails if any position
 misses or any position, mode or corner has no figure. On these views it
 fails. The table gives the worst figure over the sixteen positions and the
-number of positions that miss (run views-25).
+number of positions that miss (run views-ports).
 
 .. table:: Tile-to-top slack over all positions (ps)
 
    ======  ======  ============  ==========  ================
    Mode    Corner  Worst setup   Worst hold  Positions missed
    ======  ======  ============  ==========  ================
-   func    SS      -39.6 (1)     +9.0 (3)    7
-   func    FF      +406.9 (11)   -0.7 (3)    1
-   shift   SS      +5568.8 (6)   +9.0 (3)    0
-   shift   FF      +5739.8 (6)   -0.7 (3)    1
+   func    SS      -40.5 (1)     +20.8 (3)   7
+   func    FF      +411.0 (1)    +5.8 (3)    0
+   shift   SS      +5569.4 (6)   +20.8 (3)   0
+   shift   FF      +5739.2 (6)   +5.8 (3)    0
    ======  ======  ============  ==========  ================
 
 The sector of the worst position is given in parentheses. Setup misses
 only at SS in ``func``, on paths into the tiles (sectors 0, 1, 6, 9, 11,
-12 and 15), the worst from the input stage of a half concentrator in
-column 3 to the left result port of the tile of sector 1. Hold misses
-only at FF, at one pin out of the tile of sector 3 by 0.7 ps (its main
-result port into the merge node of sector 3), equally in both modes.
-Eight positions (sectors 2, 4, 5, 7, 8, 10, 13 and 14) meet setup and
+12 and 15). Hold is met at every position in both modes at both corners.
+Nine positions (sectors 2, 3, 4, 5, 7, 8, 10, 13 and 14) meet setup and
 hold in both modes at both corners. The row of each position is in
 ``timing/tile_top_timing.txt``.

@@ -70,3 +70,8 @@ bench-start-25,2026-12-28,21ce3fe (RTL of a669a9e),ptt_top,lock design bench cov
 top-rebuild-25,2026-12-28,a669a9e (RTL of a669a9e; tile of tile-rebuild-25),ptt_top,synthesis to the ECO's final database from an empty folder (make eco-top; router 12 threads),-37.9,-2653.5,-13.5,0,0,,72424,FLW-0903 connected 1053 test enables and left 1 (the AXI gate on test_mode); tree stage 1160 hold buffers; GRT no overflow 1768484 um 232 hold and 94 shift cells 260 track inputs left; router 0 markers 1572603 um in 31 min; ECO timer setup -55.8 to -37.9 after 366 swaps; 403 hold cells and 261 track input registers refused (window narrower than one cell); ECO router 0 markers after 4 passes; check-capture passes on final.v
 top-signoff-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,whole sign-off run (signoff 1.6d; -j 10; 78 min); then --record on the checks of the recorded figures,-37.7,-2656.5,-14.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed record (earlier build's figures); open slack (setup -37.7 at 128; hold FF -13.4 func at 257 and -14.4 shift at 260 track inputs) electrical (8 slew pins) clocks (3 pins 94.1 ps at TT; port skew 52.3 ps) drc (2 V1.S.2 on 586 windows); 81760 placed cells; IR 1.52%; power 287.6 mW; clock skew 118.8 ps; flat timing func SS setup -39.6 (390) into 7 tiles; FF hold -2.1 (2); skew 159.1 SS 117.9 FF; SLVT top 9.6%
 views-25,2026-12-28,a669a9e on the final database of top-rebuild-25,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,model arc check passes (6 models) and one mirrored tile cell; tile-to-top FAIL at 8 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -39.6 ps tile 1) and hold out of tile 3 at FF in both modes (-0.7 ps)
+tile-rebuild-ports,2026-12-29,7c56509 (RTL of a669a9e),ptt_tile,synthesis to GDS ECO and views from an empty folder (make tile),+1.1,,+5.8,0,0,5780.2,39370,71 min; figures equal to tile-rebuild-25
+tile-signoff-ports,2026-12-29,7c56509 on the tile of tile-rebuild-ports,ptt_tile,whole sign-off run (signoff 1.6d; -j 3; 31 min),+1.1,,+5.8,,0,5780.2,39370,SIGNOFF PASS 28 checks; record check passes (every figure equal to tile-signoff-25)
+top-eco-ports,2026-12-29,7c56509 (RTL of a669a9e; tile of tile-rebuild-ports),ptt_top,synthesis to the ECO's final database from an empty folder (make eco-top; router 12 threads),-36.1,,+0.4,0,0,,72424,176 min; every stage to the router equal to top-rebuild-25 (1160 tree hold buffers; 232 and 94 GRT cells; router 0 markers 1572603 um); ECO clock leaves: port registers 58.0 ps worst offset after the tuning session and 38.3 ps after the second swaps; 4 clock nets split; 44 skew buffers at 34 leaves; 780 threshold steps on 526 track input cells; ECO timer setup +5.37 ps after the swaps; 625 hold cells (273 of them HB4xp67 RVT) and 2 off the setup path; 51 endpoints listed under margin (worst u_east.out_data[5] -10.4 ps before routing); ECO router 0 markers; check-capture passes on final.v
+top-signoff-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,whole sign-off run with --record (signoff 1.6d; -j 10; 55 min),-36.1,-5772,+0.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed clocks only on its pending row (every clock item passes: port skew 38.3 ps; clock pin slew 49.9 ps); open slack (setup -36.1 at 258 track input registers; hold passes: +0.4 func +0.8 shift at FF) electrical (8 slew pins as before) drc (2 V1.S.2 as before); 82030 placed cells; IR 1.52%; power 288.0 mW; clock skew 123.0 ps
+views-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,views rc 0 in 14 min; tile-to-top FAIL at 7 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -40.5 ps tile 1); hold passes at every position (worst +5.8 ps out of tile 3 at FF)

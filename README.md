@@ -14,57 +14,60 @@ an AXI4-Lite register file.
 
 ![The routed top, 768.1 x 379.9 um: M2 and M3 from its GDS with the tile's GDS merged](doc/images/ptt_top_routed.png)
 
-The picture is the routed top after its ECO (run top-rebuild-25, commit
-a669a9e), drawn from its GDS by `scripts/gds_picture.py`: the sixteen
+The picture is the routed top after its ECO (run top-eco-ports, commit
+7c56509), drawn from its GDS by `scripts/gds_picture.py`: the sixteen
 tiles, the SRAMs (white) in the spine, and the west end zone at the left.
 
 ## Status
 
-Both levels were built again from an empty folder at commit a669a9e, which
-holds three repairs: the start test after an older-numbered group, the AXI
-side's view of the core reset and the scan swap of clock gate test enables
-(runs tile-rebuild-25 and top-rebuild-25), and each had a whole sign-off run. The tile passed
-(SIGNOFF PASS, 28 checks, run tile-signoff-25), with every figure equal to
-that of the freeze build. The top is not signed off: its run ends SIGNOFF
-FAIL (run top-signoff-25). Of its checks, 25 pass, among them routing with
-no violation, LVS, IR drop, power, equivalence, the bench, coverage,
-mutants and the netlist simulations. Setup misses by 37.7 ps at 128
-endpoints, hold at the track input registers by 13.4 ps at FF (14.4 ps in
-shift mode), 3 clock pins exceed the clock slew limit at TT, the port
-registers' skew exceeds its limit, 8 pins exceed the slew limit and the
-deck finds 2 markers. `signoff/pending` gives each with its cause. This
-build is worse than the earlier one of run top-signoff-vt (setup -11.1 ps,
-hold passing), whose database was not on this machine: the same flow placed and
-routed the changed netlist differently, and at the track input registers
-the window between setup and hold is now narrower than one delay cell, so
-the hold ECO could not repair them. The run also failed its
-record check, since `runs/signoff.csv` held the earlier build's figures;
-they were recorded again afterwards (run top-signoff-25). Figures come
-from the run and commit named in each row; `runs/runs.csv` lists every run
-and `runs/history.md` the earlier status and pictures.
+Both levels were built from an empty folder at commit 7c56509 (runs
+tile-rebuild-ports and top-eco-ports). It holds three repairs (the start
+test after an older-numbered group, the AXI side's view of the core reset
+and the scan swap of clock gate test enables) and the ECO steps for the
+port registers, the clock leaves and the track inputs. Each level had a
+whole sign-off run. The tile passed (SIGNOFF PASS, 28 checks, run
+tile-signoff-ports), with every figure equal to that of the freeze build.
+The top is not signed off: its run ends SIGNOFF FAIL (run
+top-signoff-ports). Of its checks, 25 pass, among them routing with no
+violation, LVS, IR drop, power, equivalence, the bench, coverage, mutants
+and the netlist simulations. Hold passes in both modes at every corner,
+and every clock item passes (port register skew 38.3 ps, clock pin slew
+49.9 ps at TT). The clocks check itself failed only because its pending
+row was still listed, and the row was removed after the run. Setup misses
+by 36.1 ps at 258 track input registers, where the hold ECO's RVT delay
+cells take more at SS than its cost table counts. 8 pins exceed the slew
+limit and the deck finds 2 markers, as in the layout of run
+top-signoff-25. `signoff/pending` gives each with its cause. The setup
+figure is not yet back to that of the earlier build of run
+top-signoff-vt (-11.1 ps at 17 endpoints), nor the DRC count (1 marker).
+The run's figures were written to `runs/signoff.csv` with `--record`. Every ECO
+step in the tree runs in the ECO stage of `make eco-top`, and none is
+set aside.
+Figures come from the run and commit named in each row; `runs/runs.csv`
+lists every run and `runs/history.md` the earlier status and pictures.
 
 | Target | Requirement | Current figure | Run, commit |
 |---|---|---|---|
-| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -37.7 ps at 128 endpoints (concentrators to east merge; track inputs -1.3 ps) | tile-signoff-25; top-signoff-25, a669a9e |
-| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top -13.4 ps func and -14.4 ps shift at FF, at 257 and 260 endpoints, all track input registers but one (u_east.g_shared.position[11], -2.1 ps); func +6.2 ps at SS and +2.6 ps at TT, shift +6.2 ps and +1.3 ps | tile-signoff-25; top-signoff-25 |
+| setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -36.1 ps at 258 endpoints, all track input registers (trk_data[157] to input_word[157]) | tile-signoff-ports; top-signoff-ports, 7c56509 |
+| hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top +0.4 ps func and +0.8 ps shift at FF; func +2.4 ps at SS and +7.8 ps at TT, shift +2.7 ps and +7.8 ps | tile-signoff-ports; top-signoff-ports |
 | skew across the hierarchy | at most 100 ps | miss: 159.1 ps at SS, 117.9 ps at FF (flat, tile registers at pin plus insertion); sign-off's clock skew 118.8 ps | top-signoff-25 (`make flat-timing`) |
-| track inputs, 580 ps in and out | slack >= 0 | miss: setup -1.3 ps at SS, hold -13.4 ps at FF and +32.4 ps at SS | top-signoff-25 |
+| track inputs, 580 ps in and out | slack >= 0 | miss: setup -36.1 ps at SS; hold passes at FF | top-signoff-ports |
 | cluster inputs, 400 ps | slack >= 0 | setup +9.3 ps at SS, hold +5.4 ps at FF and +6.2 ps at SS | top-signoff-25 |
-| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | top-signoff-25 (bench) |
+| event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | top-signoff-ports (bench) |
 | bank read to comparator input | at most 4 cycles | 3 cycles on every read | bench-probes (second bench, every run) |
 | tile result port to output port | at most 5 cycles | 5 cycles without contention | bench-probes |
 | tile outline and utilization | about 1:2, 58% | 69.228 x 137.970 um; 57.8% placed, 62.7% final | tile-signoff-rebuild |
 | top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-targets` on top-signoff-25 |
-| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 72,424 (size passes, ceiling 112,000), 81,760 placed; 657,492 over all levels | tile-signoff-25; top-signoff-25 |
-| detailed routing | no violation | router: no marker (ECO's router after 4 passes); sign-off's routing check: no violation | top-rebuild-25; top-signoff-25 |
-| DRC deck | nothing beyond a stock block's classes | 2 markers (V1.S.2) on a draw of 586 of 2,926 windows | top-signoff-25 |
-| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS passes | views-25; top-signoff-25 |
+| cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 72,424 (size passes, ceiling 112,000), 82,030 placed; 657,492 over all levels | tile-signoff-ports; top-signoff-ports |
+| detailed routing | no violation | router: no marker (ECO's router after 3 passes); sign-off's routing check: no violation | top-eco-ports; top-signoff-ports |
+| DRC deck | nothing beyond a stock block's classes | 2 markers (V1.S.2), the same two as in top-signoff-25 | top-signoff-ports |
+| one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS passes | views-ports; top-signoff-ports |
 | SLVT share | at most 28% of cells | tile 17.4%; top 9.6% | `make check-targets` on top-signoff-25 |
-| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.52% (10.6 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-rebuild; top-signoff-25 |
-| tile-to-top timing at every position | positive slack | miss at 8 of 16 positions: setup into tiles 0, 1, 6, 9, 11, 12 and 15 at SS (worst -39.6 ps, tile 1), hold out of tile 3 at FF in both modes (-0.7 ps) | views-25 (`make tile-top-timing`) |
-| clock pin slew at TT | at most 60 ps | tile 32 ps; top 94.1 ps at 3 of 21,139 pins | tile-signoff-freeze; top-signoff-25 |
-| port register skew | at most 44.55 ps | top 52.3 ps at SS (3 of 1,008 port registers late) | top-signoff-25 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20; tile 100% and 100%, 30 of 30 and 20 of 20 | top-signoff-25; tile-signoff-25 |
+| static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.52% (10.6 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-ports; top-signoff-ports |
+| tile-to-top timing at every position | positive slack | miss at 7 of 16 positions, all by setup into tiles 0, 1, 6, 9, 11, 12 and 15 at SS (worst -40.5 ps, tile 1); hold passes at every position | views-ports (`make tile-top-timing`) |
+| clock pin slew at TT | at most 60 ps | tile 32 ps; top 49.9 ps | tile-signoff-ports; top-signoff-ports |
+| port register skew | at most 44.55 ps | top 38.3 ps at SS | top-signoff-ports |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | top 100% and 99.76%, 30 of 30 and 20 of 20; tile 100% and 100%, 30 of 30 and 20 of 20 | top-signoff-ports; tile-signoff-ports |
 
 Closed:
 
@@ -84,33 +87,42 @@ Closed:
   flow moves to `scan_en` only the clock gate test enables that synthesis
   tied low, so the AXI gate stays on `test_mode` and `axi_clk` equals
   `clk` in capture (`make check-capture`, which fails with the scan swap
-  of 3e26603, passes on the final netlist of run top-rebuild-25). The
+  of 3e26603, passes on the final netlists of runs top-rebuild-25 and top-eco-ports). The
   Interface Datasheet and the Specification state the AXI readies' figure
   of three `clk` cycles and the start rule.
 * The top's clock tree as a designed structure, built by the project's
   own script, with each region's section matched again on the routed wires
-  and the scan chains ordered by clock leaf.
+  and the scan chains ordered by clock leaf. The ECO's leaf steps hold
+  the port register group within the skew limit (38.3 ps) and every clock
+  pin within the slew limit, and put every cell of the track input paths
+  at SLVT.
+* Hold at every corner in both modes on the top (run top-signoff-ports).
 * Detailed routing of the top to the router's end, with no marker, and
   LVS with no short.
-* The hand-off views (`make views`), the integration notes and the
-  tile-to-top timing report (`make tile-top-timing`), built on the routed
-  top of run top-rebuild-25 (run views-25).
+* The hand-off views (`make views`) and the tile-to-top timing report
+  (`make tile-top-timing`), built on the routed top of run top-eco-ports
+  (run views-ports). The figures of the integration notes are still those
+  of run views-25, on the layout of run top-rebuild-25, except where a
+  note names run views-ports.
 
 Open:
 
-* Setup at SS at 128 endpoints (-37.7 ps), from the concentrators to the
-  east merge on column 7's tree, after the ECO's threshold swaps found no
-  further cell; and the track input window: setup -1.3 ps at SS and hold
-  -13.4 ps at FF, narrower than one delay cell's cost, where the earlier
-  build had setup +5.5 ps and hold +4.0 ps.
+* Setup at SS at 258 track input registers (-36.1 ps). The hold ECO put
+  RVT delay cells (HB4xp67, 273 of them) on these paths, and its cost
+  table counts them at 77 ps at SS where they take 107 ps. The east
+  merge's crossing, which missed on the earlier layouts, passes. The
+  earlier build's figure (-11.1 ps at 17 endpoints) is not yet reached.
 * 8 slew pins (5 first buffers of `clu_*` inputs under the south tile row,
-  2 long wires to the banks' `lost_pulse` registers, one AND2 input); 3
-  clock pins over 60 ps at TT (94.1 ps); the port registers' skew (52.3
-  ps); 2 DRC markers (V1.S.2).
-* The skew across the hierarchy (159.1 ps at SS) and the tile-to-top
-  timing at 8 positions: flat timing finds setup misses into 7 tiles
-  (worst -39.6 ps, 390 endpoints) and 2 hold misses at FF (worst -2.1 ps)
-  that sign-off, which times the tiles by their Liberty model, does not.
+  2 long wires to the banks' `lost_pulse` registers, one AND2 input) and 2
+  DRC markers (V1.S.2), the same as on the layout of run top-signoff-25.
+* The skew across the hierarchy and the tile-to-top timing at 7
+  positions, all by setup into a tile at SS (worst -40.5 ps, run
+  views-ports), which sign-off, timing the tiles by their Liberty model,
+  does not see. Flat timing of run top-signoff-25 gave 159.1 ps of skew
+  at SS.
+* The global-route hold repair still chooses RVT delay cells on the track
+  input paths, so the window there depends on placement until the ECO's
+  threshold step.
 * The AXI reset synchronizer's output (`axi_hold`) reaches the AXI
   channel registers as data through the masked handshakes. By reasoning
   alone, and with no test, this is harmless: those registers take the
@@ -125,8 +137,9 @@ The RTL was frozen at commit 2f36e95, which holds the curvature table's
 copies (a8491a8, review finding S10), the shared result lanes (c6c1399,
 finding S15) and the copies' registered write decision (38c9fc4, finding
 S17). Commit a669a9e adds two RTL repairs (the start test after an
-older-numbered group and the AXI side's view of the core reset), and both levels of runs
-tile-rebuild-25 and top-rebuild-25 are built on it. The outlines are
+older-numbered group and the AXI side's view of the core reset). Both
+levels of runs tile-rebuild-ports and top-eco-ports are built on that RTL
+with the flow of 7c56509. The outlines are
 those of the freeze, and sign-off bounds the die area by them.
 
 | Level | Die (um) | Die area goal (um2) |
