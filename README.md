@@ -51,8 +51,8 @@ lists every run and `runs/history.md` the earlier status and pictures.
 | setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -36.1 ps at 258 endpoints, all track input registers (trk_data[157] to input_word[157]) | tile-signoff-ports; top-signoff-ports, 7c56509 |
 | hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top +0.4 ps func and +0.8 ps shift at FF; func +2.4 ps at SS and +7.8 ps at TT, shift +2.7 ps and +7.8 ps | tile-signoff-ports; top-signoff-ports |
 | skew across the hierarchy | at most 100 ps | miss: 159.1 ps at SS, 117.9 ps at FF (flat, tile registers at pin plus insertion); sign-off's clock skew 118.8 ps | top-signoff-25 (`make flat-timing`) |
-| track inputs, 580 ps in and out | slack >= 0 | miss: setup -36.1 ps at SS; hold passes at FF | top-signoff-ports |
-| cluster inputs, 400 ps | slack >= 0 | setup +9.3 ps at SS, hold +5.4 ps at FF and +6.2 ps at SS | top-signoff-25 |
+| track inputs, 580 ps in and out | slack >= 0 | miss: setup -36.1 ps at SS; hold +3.6 ps at FF (+4.1 ps in shift) and +45.0 ps at SS | top-signoff-ports |
+| cluster inputs, 400 ps | slack >= 0 | setup +5.8 ps at SS, hold +5.2 ps at FF and +2.4 ps at SS | top-signoff-ports |
 | event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | top-signoff-ports (bench) |
 | bank read to comparator input | at most 4 cycles | 3 cycles on every read | bench-probes (second bench, every run) |
 | tile result port to output port | at most 5 cycles | 5 cycles without contention | bench-probes |
