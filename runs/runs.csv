@@ -75,3 +75,4 @@ tile-signoff-ports,2026-12-29,7c56509 on the tile of tile-rebuild-ports,ptt_tile
 top-eco-ports,2026-12-29,7c56509 (RTL of a669a9e; tile of tile-rebuild-ports),ptt_top,synthesis to the ECO's final database from an empty folder (make eco-top; router 12 threads),-36.1,,+0.4,0,0,,72424,176 min; every stage to the router equal to top-rebuild-25 (1160 tree hold buffers; 232 and 94 GRT cells; router 0 markers 1572603 um); ECO clock leaves: port registers 58.0 ps worst offset after the tuning session and 38.3 ps after the second swaps; 4 clock nets split; 44 skew buffers at 34 leaves; 780 threshold steps on 526 track input cells; ECO timer setup +5.37 ps after the swaps; 625 hold cells (273 of them HB4xp67 RVT) and 2 off the setup path; 51 endpoints listed under margin (worst u_east.out_data[5] -10.4 ps before routing); ECO router 0 markers; check-capture passes on final.v
 top-signoff-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,whole sign-off run with --record (signoff 1.6d; -j 10; 55 min),-36.1,-5772,+0.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed clocks only on its pending row (every clock item passes: port skew 38.3 ps; clock pin slew 49.9 ps); open slack (setup -36.1 at 258 track input registers; hold passes: +0.4 func +0.8 shift at FF) electrical (8 slew pins as before) drc (2 V1.S.2 as before); 82030 placed cells; IR 1.52%; power 288.0 mW; clock skew 123.0 ps
 views-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,views rc 0 in 14 min; tile-to-top FAIL at 7 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -40.5 ps tile 1); hold passes at every position (worst +5.8 ps out of tile 3 at FF)
+flat-ports,2026-12-29,7c56509 on the sign-off outputs of top-signoff-ports and tile-signoff-ports,ptt_top,make flat-timing (-j 2) and make check-targets,-52.9,,+0.9,,,,,flat func SS setup -52.9 ps at 279 endpoints; hold passes (worst +0.9 ps FF); skew 169.3 ps SS and 120.2 ps FF (limit 100); boundary 7 negative of 64 (worst -40.5 ps); check-targets passes: SLVT top 9.8% tile 17.4%; channels 10.26 um

@@ -162,6 +162,12 @@ tile-top-timing`` fails at 7 of 16 positions, all by setup into a tile at
 SS (worst -40.5 ps, tile 1), where run views-25 failed at 8 (worst -39.6
 ps) and also by hold out of tile 3, which now passes (+5.8 ps).
 
+``make flat-timing`` on the two sign-off runs gives setup -52.9 ps at 279
+endpoints at SS, hold met at both corners (+0.9 ps at FF), and 169.3 ps of
+skew across the hierarchy at SS (159.1 ps on run top-signoff-25), so the
+skew across the hierarchy got 10 ps worse with the leaf steps. ``make
+check-targets`` passes (top SLVT share 9.8%).
+
 Not run or not checked: a second ECO round with a corrected cost for the
 RVT delay cells, which the session's time did not allow; the V1.S.2
 markers, which no step here addresses. The next step is a cost for each

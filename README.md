@@ -50,19 +50,19 @@ lists every run and `runs/history.md` the earlier status and pictures.
 |---|---|---|---|
 | setup, SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 891 ps | tile +1.1 ps; top -36.1 ps at 258 endpoints, all track input registers (trk_data[157] to input_word[157]) | tile-signoff-ports; top-signoff-ports, 7c56509 |
 | hold, FF, 8 ps uncertainty | slack >= 0 | tile +5.8 ps; top +0.4 ps func and +0.8 ps shift at FF; func +2.4 ps at SS and +7.8 ps at TT, shift +2.7 ps and +7.8 ps | tile-signoff-ports; top-signoff-ports |
-| skew across the hierarchy | at most 100 ps | miss: 159.1 ps at SS, 117.9 ps at FF (flat, tile registers at pin plus insertion); sign-off's clock skew 118.8 ps | top-signoff-25 (`make flat-timing`) |
+| skew across the hierarchy | at most 100 ps | miss: 169.3 ps at SS, 120.2 ps at FF (flat, tile registers at pin plus insertion), against 159.1 and 117.9 ps in top-signoff-25; sign-off's clock skew 123.0 ps | top-signoff-ports (`make flat-timing`) |
 | track inputs, 580 ps in and out | slack >= 0 | miss: setup -36.1 ps at SS; hold +3.6 ps at FF (+4.1 ps in shift) and +45.0 ps at SS | top-signoff-ports |
 | cluster inputs, 400 ps | slack >= 0 | setup +5.8 ps at SS, hold +5.2 ps at FF and +2.4 ps at SS | top-signoff-ports |
 | event rate | at most 56 cycles an event | 51 cycles (`test=workload`); 42 cycles with every result of an event in one lane group (`test=node_group`) | top-signoff-ports (bench) |
 | bank read to comparator input | at most 4 cycles | 3 cycles on every read | bench-probes (second bench, every run) |
 | tile result port to output port | at most 5 cycles | 5 cycles without contention | bench-probes |
 | tile outline and utilization | about 1:2, 58% | 69.228 x 137.970 um; 57.8% placed, 62.7% final | tile-signoff-rebuild |
-| top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-targets` on top-signoff-25 |
+| top outline and channels | about 2:1, channels at most 12 um | 768.096 x 379.890 um, channels 10.26 um | `make check-targets` on top-signoff-ports |
 | cells | tile about 26,000, top about 18,000 | tile 39,370 synthesized at 12 rows (its lowest setting); top 72,424 (size passes, ceiling 112,000), 82,030 placed; 657,492 over all levels | tile-signoff-ports; top-signoff-ports |
 | detailed routing | no violation | router: no marker (ECO's router after 3 passes); sign-off's routing check: no violation | top-eco-ports; top-signoff-ports |
 | DRC deck | nothing beyond a stock block's classes | 2 markers (V1.S.2), the same two as in top-signoff-25 | top-signoff-ports |
 | one tile GDS, lower row mirrored | top LVS passes | one tile cell, `g_tile[8]` to `g_tile[15]` mirrored; top LVS passes | views-ports; top-signoff-ports |
-| SLVT share | at most 28% of cells | tile 17.4%; top 9.6% | `make check-targets` on top-signoff-25 |
+| SLVT share | at most 28% of cells | tile 17.4%; top 9.8% | `make check-targets` on top-signoff-ports |
 | static IR drop | 3% a rail: 1% tile, 2% top | tile 0.19%; top 1.52% (10.6 mV, static, the SRAMs' power as the configuration states it) | tile-signoff-ports; top-signoff-ports |
 | tile-to-top timing at every position | positive slack | miss at 7 of 16 positions, all by setup into tiles 0, 1, 6, 9, 11, 12 and 15 at SS (worst -40.5 ps, tile 1); hold passes at every position | views-ports (`make tile-top-timing`) |
 | clock pin slew at TT | at most 60 ps | tile 32 ps; top 49.9 ps | tile-signoff-ports; top-signoff-ports |
@@ -118,8 +118,11 @@ Open:
 * The skew across the hierarchy and the tile-to-top timing at 7
   positions, all by setup into a tile at SS (worst -40.5 ps, run
   views-ports), which sign-off, timing the tiles by their Liberty model,
-  does not see. Flat timing of run top-signoff-25 gave 159.1 ps of skew
-  at SS.
+  does not see. Both are slightly worse than on the layout of run
+  top-signoff-25: flat timing gives 169.3 ps of skew at SS (159.1 before)
+  and setup -52.9 ps at 279 endpoints (-39.6 ps before), and the worst
+  tile-to-top setup is -40.5 ps (-39.6 ps before, at 8 positions). Hold
+  passes flat at both corners (+0.9 ps at FF).
 * The global-route hold repair still chooses RVT delay cells on the track
   input paths, so the window there depends on placement until the ECO's
   threshold step.
