@@ -23,7 +23,8 @@ TOP_ECO_RESULTS  := $(TOP_WORK)/results/asap7/ptt_top/eco
 
 TOP_ECO_STAMP = top-eco --after top-drt \
   --inputs $(TOP_COMMON) flow/top_eco.mk flow/top/eco.sh flow/top/eco_common.tcl \
-  flow/top/clock_tune.tcl flow/top/clock_leaves.tcl flow/top/eco_extract.tcl flow/top/eco_vt.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/hold_cells.tcl \
+  flow/top/clock_tune.tcl flow/top/clock_leaves.tcl flow/top/eco_extract.tcl flow/top/eco_vt.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/hold_cells.tcl flow/top/delay_cost.tcl \
+  flow/top/eco_drc.tcl flow/top/drc_markers.txt \
   scripts/asap7_sta.tcl \
   flow/top/finish.tcl $(TILE_VIEWS)/final.gds $(TOP_ENV) \
   --env "TOP_DRT_THREADS=$(TOP_DRT_THREADS)" "TOP_ECO_END_ITER=$(TOP_ECO_END_ITER)" \

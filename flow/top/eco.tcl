@@ -18,8 +18,13 @@
 # leave. Each endpoint that misses functional hold at the fast corner by
 # more than -HOLD_MARGIN_PS gets delay cells (HB1 to HB4) in front of its
 # pin, one a round, as long as the functional setup slack that the slow
-# session listed for it affords their delay at the slow corner (about twice
-# the fast one) with SETUP_GUARD_PS left. The endpoints that the other
+# session listed for it affords their delay at the slow corner with
+# SETUP_GUARD_PS left. Each cell is priced at both corners from the Liberty
+# tables at the slew and load of the pin where it goes
+# (flow/top/delay_cost.tcl): the slow corner's slew from the slow session's
+# list, the fast corner's from this session's timer, and behind a cell
+# that the ECO put there, that cell's output transition. A track input
+# register takes SLVT delay cells only. The endpoints that the other
 # sessions list as missing hold (func at the slow corner, shift at both)
 # get enough for those misses too, and are visited even where functional
 # hold at the fast corner is met (run top-rebuild; the shift hold at
@@ -33,6 +38,7 @@
 
 source [file dirname [info script]]/eco_common.tcl
 source [file dirname [info script]]/hold_cells.tcl
+source [file dirname [info script]]/delay_cost.tcl
 
 eco_require ECO_IN ECO_DIR ECO_SDC ECO_SHIFT_SDC FLOW_HOME TILE_VIEWS
 set dir $::env(ECO_DIR)
@@ -43,17 +49,15 @@ if {![file readable $dir/extracted.spef]} {
 set hold_margin_ps $::eco_hold_margin_ps
 # A delay cell gives hold at the slow corner about this many times what it
 # gives at the fast one: the Liberty ratios of the delay cells (1.56 to
-# 1.89) under the early derate of 0.95, taken low.
+# 1.89) under the early derate of 0.95, taken low. This counts only
+# towards the listed hold misses at the slow corner, never towards setup.
 set slow_gain 1.45
-# Setup slack that a delay cell leaves at the slow corner, for the wire of
-# its new net. The cell sits on the endpoint's pin, so the net that it
-# takes over keeps its route, and the new net is a few um long; the cost of
-# each cell already counts 5% of wire. This session's timer came within
-# 0.2 ps of sign-off's at the worst setup and hold endpoints (runs
-# top-rebuild-25 and top-signoff-25). At 10 ps the smallest cell (HB1
-# SLVT, 18.5 ps at the slow corner) was refused at 36 track input
-# registers that missed hold by up to 1.8 ps with 25 to 28 ps of setup
-# slack (run top-eco-ports).
+# Setup slack that a delay cell leaves at the slow corner, for what its
+# price leaves out: the slew that it gives the endpoint, and a longer wire
+# where the legalizer moves it further than the price assumes. The cell
+# sits on the endpoint's pin, so the net that it takes over keeps its route.
+# This session's timer came within 0.2 ps of sign-off's at the worst setup
+# and hold endpoints (runs top-rebuild-25 and top-signoff-25).
 set setup_guard_ps 4.0
 set rounds 6
 
@@ -67,6 +71,10 @@ set setup_slack [eco_read_list $dir/setup_slack.txt]
 set slow_hold [eco_read_list $dir/hold_slack.txt]
 set shift_slow_hold [eco_read_list $dir/shift_hold_slow.txt]
 set shift_fast_hold [eco_read_list $dir/shift_hold_fast.txt]
+set slow_slew [eco_read_list $dir/slow_slew.txt]
+utl::info FLW 1176 "Slow-corner slews of [dict size $slow_slew] input pins read."
+delay_cost::read_corner slow
+delay_cost::read_corner fast
 utl::info FLW 1008 "Before the ECO, [dict size $slow_hold] endpoints miss hold at the slow corner, and in shift mode [dict size $shift_slow_hold] at the slow corner and [dict size $shift_fast_hold] at the fast one."
 
 # Each listed miss with the hold that a ps of delay at the fast corner
@@ -92,6 +100,60 @@ eco_load_timing func $dir/extracted.spef
 utl::info FLW 994 "Extracted timing of the routed top at the fast corner before the ECO:"
 report_worst_slack -min
 report_tns -min
+
+# -----------------------------------------------------------------------------
+# Prices of the delay cells
+# -----------------------------------------------------------------------------
+
+# The track input registers: the endpoints of the paths from trk_* inputs
+set track_endpoints [dict create]
+foreach path [find_timing_paths -from [get_ports {trk_data* trk_valid*}] -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set track_endpoints [get_full_name [get_property $path endpoint]] 1
+}
+utl::info FLW 1177 "[dict size $track_endpoints] track input registers take SLVT delay cells only."
+
+# The input capacitance (fF) of the pin behind a new delay cell
+proc pin_load {pin} {
+  set inst [get_cells -of_objects $pin]
+  set lib_pin [get_lib_pins -quiet */[get_property $inst ref_name]/[get_property $pin lib_pin_name]]
+  if {$lib_pin eq ""} {
+    utl::error FLW 1178 "No Liberty pin for [get_full_name $pin]."
+  }
+  return [get_property [lindex $lib_pin 0] capacitance]
+}
+
+# The slew at a pin at the slow corner: the output transition of the last
+# delay cell that the ECO put in front of it, else the slow session's list.
+# A pin missing from both is priced at the slew limit (320 ps), and counted.
+set slow_slew_after [dict create]
+set slew_unlisted 0
+proc slow_pin_slew {name} {
+  if {[dict exists $::slow_slew_after $name]} {
+    return [dict get $::slow_slew_after $name]
+  }
+  if {[dict exists $::slow_slew $name]} {
+    return [dict get $::slow_slew $name]
+  }
+  incr ::slew_unlisted
+  return 320.0
+}
+
+# {input_slew load} at the slow and the fast corner for a new delay cell in
+# front of a pin
+proc cell_inputs {pin name} {
+  set load [pin_load $pin]
+  set fast [get_property $pin slew_min]
+  if {![string is double -strict $fast]} {
+    utl::error FLW 1179 "No fast-corner slew at [get_full_name $pin]."
+  }
+  return [list [list [slow_pin_slew $name] $load] [list $fast $load]]
+}
+
+# Every delay cell that the ECO adds, with the price that it was given
+set priced [open $dir/eco_cells.txt w]
+set new_cells {}
+puts $priced "# delay cells of flow/top/eco.tcl: cell, master, pin, endpoint, slow slew in (ps), load (fF), hold at FF (ps), setup at SS (ps), budget left (ps)"
 
 # -----------------------------------------------------------------------------
 # Global routes for the nets that change
@@ -154,15 +216,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$need <= 0} continue
     set budget [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
                       - $setup_guard_ps - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
-    set choice [choose_delay_cell $need $budget]
+    lassign [cell_inputs $pin $name] slow fast
+    set allowed [expr {[dict exists $track_endpoints $name] ? $delay_cost::track_cells : $delay_cost::cells}]
+    set choice [delay_cost::choose $need $budget $slow $fast $allowed]
     if {$choice eq ""} {
       dict set unmendable $name [format "needs %.1f ps, setup affords %.1f ps at the slow corner" $need $budget]
       continue
     }
-    lassign $choice cell delay cost
-    dict set touched [insert_delay_cell $pin $cell eco_hold_[incr cells]] 1
+    lassign $choice cell delay cost slow_out
+    set cell_name eco_hold_[incr cells]
+    dict set touched [insert_delay_cell $pin $cell $cell_name] 1
     dict set spent $name [expr {([dict exists $spent $name] ? [dict get $spent $name] : 0.0) + $cost}]
     dict set added $name [expr {$before + $delay}]
+    dict set slow_slew_after $name $slow_out
+    puts $priced [format "%s %s %s %s %.1f %.2f %.1f %.1f %.1f" $cell_name $cell $name $name {*}$slow $delay $cost [expr {$budget - $cost}]]
+    lappend new_cells [list $cell_name $cell $name {*}$slow $cost [expr {$budget - $cost}]]
     incr inserted
   }
   utl::info FLW 997 "Round $round: [llength $paths] endpoints under $hold_margin_ps ps of hold slack at the fast corner, [expr {[llength $todo] - [llength $paths]}] more listed, $inserted delay cells added."
@@ -205,19 +273,27 @@ dict for {name reason} $unmendable {
   set setup [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
                    - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
   set budget [expr {$setup + $side_ratio * $gain - $setup_guard_ps}]
-  set choice [choose_delay_cell $need $budget]
+  set side_name [get_full_name $side]
+  lassign [cell_inputs $side $side_name] slow fast
+  set allowed [expr {[dict exists $track_endpoints $name] ? $delay_cost::track_cells : $delay_cost::cells}]
+  set choice [delay_cost::choose $need $budget $slow $fast $allowed]
   if {$choice eq ""} {
-    dict set unmendable $name "$reason; off the setup path at [get_full_name $side], [format %.1f $budget] ps"
+    dict set unmendable $name "$reason; off the setup path at $side_name, [format %.1f $budget] ps"
     continue
   }
   lassign $choice cell delay cost
-  dict set touched [insert_delay_cell $side $cell eco_hold_side_[incr side_cells]] 1
+  set cell_name eco_hold_side_[incr side_cells]
+  dict set touched [insert_delay_cell $side $cell $cell_name] 1
+  puts $priced [format "%s %s %s %s %.1f %.2f %.1f %.1f %.1f" $cell_name $cell $side_name $name {*}$slow $delay $cost [expr {$budget - $cost}]]
+  lappend new_cells [list $cell_name $cell $name {*}$slow $cost [expr {$budget - $cost}]]
   incr cells
   set after [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
   set now [expr {[llength $after] ? [format %.2f [get_property [lindex $after 0] slack]] : "none"}]
   dict set unmendable $name "$reason; [lindex $choice 0] at [get_full_name $side] (setup there about [format %.1f [expr {$budget + $setup_guard_ps}]] ps; hold slack now $now ps, new net unrouted)"
 }
 utl::info FLW 1173 "$side_cells delay cells off the setup path."
+close $priced
+utl::info FLW 1180 "$slew_unlisted delay cells priced at the slew limit, their pin not in the slow session's list."
 set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack \
   -slack_max $hold_margin_ps]
 
@@ -233,6 +309,19 @@ dict for {name reason} $unmendable {
   puts $out "$name $reason"
 }
 close $out
+
+# -----------------------------------------------------------------------------
+# Cells off the DRC markers
+# -----------------------------------------------------------------------------
+
+# flow/top/eco_drc.tcl moves a cell of each listed marker along its row;
+# its nets are routed again with the ECO's.
+source [file dirname [info script]]/eco_drc.tcl
+set drc_nets [eco_drc::mend $block [file dirname [info script]]/drc_markers.txt $dir/drc_moves.txt]
+foreach name $drc_nets {
+  dict set touched $name 1
+}
+utl::info FLW 1187 "[llength $drc_nets] nets of cells moved off DRC markers lose their wires."
 
 # -----------------------------------------------------------------------------
 # Legalization of the new cells alone
@@ -251,6 +340,46 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Each new cell priced again with the wire to its loads as legalized in
+# place of the allowance, for the log: the endpoints whose budget the
+# legalized wires would overrun are listed in ECO_DIR/eco_reprice.txt.
+set left_of [dict create]
+set excess_of [dict create]
+foreach entry $new_cells {
+  lassign $entry cell_name master endpoint slew load cost left
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1181 "Delay cell $cell_name is not in the database."
+  }
+  set out [$inst findITerm Y]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length 0
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin_box [$iterm getBBox]
+    set length [expr {max($length, abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x)
+                                 + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y))}]
+  }
+  set um [ord::dbu_to_microns $length]
+  set wire [expr {$um * 0.173}]
+  set cost_now [lindex [delay_cost::cell_delay slow $master $slew [expr {$load + $wire - $delay_cost::wire_ff}]] 0]
+  dict set left_of $endpoint $left
+  dict set excess_of $endpoint [expr {([dict exists $excess_of $endpoint] ? [dict get $excess_of $endpoint] : 0.0) + $cost_now - $cost}]
+}
+set out [open $dir/eco_reprice.txt w]
+puts $out "# endpoints whose delay cells, priced again with their legalized wires, take more than the budget and guard left: endpoint, extra setup (ps), budget left (ps)"
+set over 0
+dict for {endpoint excess} $excess_of {
+  if {$excess > [dict get $left_of $endpoint] + $setup_guard_ps} {
+    puts $out [format "%s %.1f %.1f" $endpoint $excess [dict get $left_of $endpoint]]
+    incr over
+  }
+}
+close $out
+utl::info FLW 1182 "[llength $new_cells] delay cells priced again with their legalized wires: $over endpoints over their budget and guard."
 global_connect
 
 # The nets whose loads moved to a delay cell lose their wires; the new nets

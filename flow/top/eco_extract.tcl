@@ -23,7 +23,9 @@
 # path the derates on the tree's insertion can make hold worse at the slow
 # corner than at the fast one (run top-rebuild). Each session then lists
 # the endpoints that miss hold in shift mode at its corner in
-# ECO_DIR/shift_hold_CORNER.txt. One corner a session: with both loaded,
+# ECO_DIR/shift_hold_CORNER.txt. The slow session also lists the slew at
+# every input pin at the slow corner in ECO_DIR/slow_slew.txt, the input
+# slew at which the hold ECO prices a delay cell there. One corner a session: with both loaded,
 # the generated axi_clk takes the slow corner's latency at the fast corner
 # too (flow/top/clock_repair.tcl).
 
@@ -77,6 +79,23 @@ if {$corner eq "slow"} {
   set count [eco_list_endpoints $dir/hold_slack.txt min $::eco_hold_margin_ps \
     "hold slack (ps) at the slow corner, extracted, endpoints under $::eco_hold_margin_ps ps"]
   utl::info FLW 1006 "$count endpoints under $::eco_hold_margin_ps ps of hold slack at the slow corner listed."
+
+  # The slew at every input pin of a cell or macro at the slow corner, for
+  # the price of a delay cell in front of it (flow/top/delay_cost.tcl).
+  set out [open $dir/slow_slew.txt w]
+  puts $out "# slew (ps) at the slow corner, extracted, every input pin of a cell or macro"
+  set count 0
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} {
+        puts $out "[get_full_name $pin] [format %.2f $slew]"
+        incr count
+      }
+    }
+  }
+  close $out
+  utl::info FLW 1175 "Slow-corner slews of $count input pins listed."
 
   eco_switch_mode shift $spef
 } else {
