@@ -31,7 +31,7 @@ for name in ECO_IN ECO_DIR ECO_OUT ECO_SDC ECO_SHIFT_SDC ECO_THREADS FLOW_HOME T
 done
 mkdir -p "$ECO_DIR"
 rm -f "$ECO_OUT" "$ECO_DIR"/{access_pins.txt,eco_placed.odb,extracted.spef,unmended.txt,tune_placed.odb,tuned.odb,vt.odb} \
-  "$ECO_DIR"/{setup_slack,hold_slack,shift_hold_slow,shift_hold_fast,slow_slew,eco_cells,eco_reprice,drc_moves}.txt
+  "$ECO_DIR"/{setup_slack,hold_slack,shift_hold_slow,shift_hold_fast,slow_slew,eco_cells,eco_reprice,drc_blockages}.txt
 
 # The router, run again with the wires of pins without access points taken
 # off, up to three more times

@@ -311,17 +311,18 @@ dict for {name reason} $unmendable {
 close $out
 
 # -----------------------------------------------------------------------------
-# Cells off the DRC markers
+# V1 blockages at the DRC markers
 # -----------------------------------------------------------------------------
 
-# flow/top/eco_drc.tcl moves a cell of each listed marker along its row;
-# its nets are routed again with the ECO's.
+# flow/top/eco_drc.tcl lays V1 blockages round the own pin cuts of the cell
+# at each listed marker; the router's repair passes move the access via
+# that breaks the deck's corner rule there. No wire is taken off.
 source [file dirname [info script]]/eco_drc.tcl
-set drc_nets [eco_drc::mend $block [file dirname [info script]]/drc_markers.txt $dir/drc_moves.txt]
+set drc_nets [eco_drc::mend $block [file dirname [info script]]/drc_markers.txt $dir/drc_blockages.txt]
 foreach name $drc_nets {
   dict set touched $name 1
 }
-utl::info FLW 1187 "[llength $drc_nets] nets of cells moved off DRC markers lose their wires."
+utl::info FLW 1187 "[llength [$block getObstructions]] blockages in the database after the DRC marker step."
 
 # -----------------------------------------------------------------------------
 # Legalization of the new cells alone

@@ -3,25 +3,24 @@
 # =============================================================================
 
 # The deck's V1.S.2 (corner-to-corner spacing of two V1 with M2 end-caps,
-# 23 nm) is not modelled by the router, which left two such markers on the
-# top of runs top-signoff-25 and top-signoff-ports, both from the same
-# router output. Both vias of such a pair are pin accesses of standard
-# cells (no signal wire runs on M1 at the top), so the pair is undone by
-# moving one of the two cells a site or more along its row, where the
-# row is free: the router then chooses the access points of the moved cell
-# again. The nets of the moved cell lose their wires and are routed again
-# with the ECO's nets.
+# 23 nm) is not modelled by the router. On the top of runs top-signoff-25
+# and top-signoff-ports it found two such pairs, both made by the clock
+# tuning's route (flow/top/clock_tune.tcl): each is the router's access via
+# on the CLK pin of an ICGx8DC clock gate beside one of the V1 cuts that
+# the cell's own layout holds in that pin (20.6 nm apart at the first).
+# The cell's own cuts are part of its pin in the LEF, so the router does
+# not see the corner rule against them. The hold ECO lays V1 blockages
+# round the own cuts of the cell at each listed marker (eco_drc::mend);
+# the router's repair passes then move the via.
 #
 # The markers are read from flow/top/drc_markers.txt (x and y in um, each
 # from the sign-off run named there). The stage stops where a marker has
-# no cell pin within reach, so that a list that no longer fits the layout
-# is not passed over.
+# no cell's own V1 cut within reach, so that a list that no longer fits
+# the layout is not passed over.
 
 namespace eval eco_drc {
-  # Pins whose box comes this close (um) to a marker take part in it
+  # A cell's own V1 cut this close (um) to a marker takes part in it
   variable reach 0.08
-  # Sites tried on each side, nearest first
-  variable max_sites 6
 }
 
 proc eco_drc::read_markers {file} {
@@ -47,128 +46,97 @@ proc eco_drc::box_distance {box x y} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# The signal pins of standard cells within reach of a point: {iterm distance}
-proc eco_drc::pins_near {block x y} {
-  variable reach
-  set limit [ord::microns_to_dbu $reach]
-  set found {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[box_distance $box $x $y] > $limit} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-      if {[$iterm getNet] eq "NULL"} continue
-      set distance [box_distance [$iterm getBBox] $x $y]
-      if {$distance <= $limit} {
-        lappend found [list $iterm $distance]
-      }
-    }
-  }
-  return [lsort -real -index 1 $found]
-}
-
-# True where the box lies in a row and overlaps no other instance
-proc eco_drc::free {block inst xmin ymin xmax ymax} {
-  set row_fit 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$xmin >= [$box xMin] && $xmax <= [$box xMax] && $ymin == [$box yMin]} {
-      set row_fit 1
-      break
-    }
-  }
-  if {!$row_fit} {
-    return 0
-  }
-  foreach other [$block getInsts] {
-    if {$other eq $inst} continue
-    # The new delay cells are not legal yet; the legalizer places them
-    # around the moved cell.
-    if {[string match eco_hold_* [$other getName]]} continue
-    set box [$other getBBox]
-    if {[$box xMin] < $xmax && [$box xMax] > $xmin && [$box yMin] < $ymax && [$box yMax] > $ymin} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Moves a cell along its row to the nearest free place, up to max_sites
-# sites each way. The distance moved (dbu) is returned, 0 where none is free.
-proc eco_drc::move_along_row {block inst} {
-  variable max_sites
-  set site [[[$inst getMaster] getSite] getWidth]
+# The V1 cuts (dbu boxes) that a cell's own layout holds in its pins, placed
+# by the cell's orientation in its placed box
+proc eco_drc::cell_cuts {inst} {
+  set cuts {}
   set box [$inst getBBox]
-  lassign [$inst getLocation] x y
-  for {set n 1} {$n <= $max_sites} {incr n} {
-    foreach step [list [expr {$n * $site}] [expr {-$n * $site}]] {
-      if {[free $block $inst [expr {[$box xMin] + $step}] [$box yMin] [expr {[$box xMax] + $step}] [$box yMax]]} {
-        $inst setLocation [expr {$x + $step}] $y
-        return $step
+  set lx [$box xMin]
+  set ly [$box yMin]
+  set w [[$inst getMaster] getWidth]
+  set h [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 1188 "[$inst getName] has orientation $orient."
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "V1"} continue
+        set xs [list [$geometry xMin] [$geometry xMax]]
+        set ys [list [$geometry yMin] [$geometry yMax]]
+        if {$orient in {MY R180}} {
+          set xs [lmap v $xs {expr {$w - $v}}]
+        }
+        if {$orient in {MX R180}} {
+          set ys [lmap v $ys {expr {$h - $v}}]
+        }
+        lappend cuts [list [expr {$lx + [tcl::mathfunc::min {*}$xs]}] [expr {$ly + [tcl::mathfunc::min {*}$ys]}] \
+                           [expr {$lx + [tcl::mathfunc::max {*}$xs]}] [expr {$ly + [tcl::mathfunc::max {*}$ys]}]]
       }
     }
   }
-  return 0
+  return $cuts
 }
 
-# Each marker: of the cell of the nearest pin and the nearest other cell,
-# the first that is not a clock cell, not held and has room moves, the
-# other cell first. The names of
-# the nets that lose their wires are returned.
+# Each marker: the cell whose own V1 cuts lie nearest the marker. The
+# router's access via beside such a cut breaks the corner rule, since the
+# router does not model it. Four V1 blockages of the rule's width (23 nm)
+# are laid round each of that cell's own pin cuts: the router's via that
+# breaks the rule then lies in a blockage, and the router's repair passes
+# move it to another access point of the pin. No wire is taken off, so
+# the net keeps its route elsewhere. The blockages stay in the database;
+# they hold no shape of the GDS.
 proc eco_drc::mend {block file report} {
-  set nets [dict create]
+  variable reach
+  set v1 [[ord::get_db_tech] findLayer V1]
+  set rule [ord::microns_to_dbu 0.023]
+  set limit [ord::microns_to_dbu $reach]
   set out [open $report w]
-  puts $out "# cells moved off DRC markers by flow/top/eco_drc.tcl: marker, x, y (um), pins near it, cell moved, its master, move (um)"
+  puts $out "# V1 blockages of flow/top/eco_drc.tcl: marker, x, y (um), cell, its master, own V1 cuts near the marker, blockages"
   foreach marker [read_markers $file] {
     lassign $marker name x_um y_um
     set x [ord::microns_to_dbu $x_um]
     set y [ord::microns_to_dbu $y_um]
-    set pins [pins_near $block $x $y]
-    if {![llength $pins]} {
-      utl::error FLW 1184 "DRC marker $name at ($x_um, $y_um) um has no cell pin within $eco_drc::reach um."
-    }
-    set names [lmap entry $pins {
-      set iterm [lindex $entry 0]
-      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]
-    # The cell of the nearest pin and the nearest other cell: the two vias
-    # of a pair lie on pins of two neighbouring cells, or of one cell.
-    set first [[lindex $pins 0 0] getInst]
-    set candidates [list $first]
-    foreach entry $pins {
-      set inst [[lindex $entry 0] getInst]
-      if {$inst ne $first} {
-        set candidates [list $inst $first]
-        break
-      }
-    }
-    set moved ""
-    foreach inst $candidates {
-      if {[$inst getPlacementStatus] ni {PLACED}} continue
-      if {[regexp {^(tap_|trunk_|clk|.*_section_|.*_tune_)} [$inst getName]]} continue
-      if {[string match ICG* [[$inst getMaster] getName]]} continue
-      set step [move_along_row $block $inst]
-      if {$step == 0} continue
-      set moved $inst
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set nets [$net getName] 1
+    set best ""
+    set best_distance 1e12
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[box_distance $box $x $y] > $limit} continue
+      foreach cut [cell_cuts $inst] {
+        lassign $cut x1 y1 x2 y2
+        set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+        set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
         }
       }
-      puts $out [format "%s %.3f %.3f {%s} %s %s %.3f" $name $x_um $y_um $names [$inst getName] \
-        [[$inst getMaster] getName] [ord::dbu_to_microns $step]]
-      break
     }
-    if {$moved eq ""} {
-      puts $out [format "%s %.3f %.3f {%s} none" $name $x_um $y_um $names]
-      utl::warn FLW 1185 "DRC marker $name at ($x_um, $y_um) um: no cell of {$names} could move."
-    } else {
-      utl::info FLW 1186 "DRC marker $name at ($x_um, $y_um) um: [$moved getName] moved along its row ({$names} near it)."
+    if {$best eq "" || $best_distance > $limit} {
+      utl::error FLW 1184 "DRC marker $name at ($x_um, $y_um) um has no cell's own V1 cut within $reach um."
     }
+    set near 0
+    set count 0
+    foreach cut [cell_cuts $best] {
+      lassign $cut x1 y1 x2 y2
+      if {hypot(max($x1 - $x, 0, $x - $x2), max($y1 - $y, 0, $y - $y2)) <= $limit} {
+        incr near
+      }
+      foreach strip [list \
+          [list [expr {$x1 - $rule}] [expr {$y1 - $rule}] $x1 [expr {$y2 + $rule}]] \
+          [list $x2 [expr {$y1 - $rule}] [expr {$x2 + $rule}] [expr {$y2 + $rule}]] \
+          [list $x1 [expr {$y1 - $rule}] $x2 $y1] \
+          [list $x1 $y2 $x2 [expr {$y2 + $rule}]]] {
+        odb::dbObstruction_create $block $v1 {*}$strip
+        incr count
+      }
+    }
+    puts $out [format "%s %.3f %.3f %s %s %d %d" $name $x_um $y_um [$best getName] [[$best getMaster] getName] $near $count]
+    utl::info FLW 1186 "DRC marker $name at ($x_um, $y_um) um: $count V1 blockages round the pin cuts of [$best getName] ([[$best getMaster] getName])."
   }
   close $out
-  return [dict keys $nets]
+  return {}
 }
