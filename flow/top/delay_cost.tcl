@@ -147,15 +147,21 @@ proc delay_cost::input_cap {corner cell} {
 # most at the fast corner; empty if none is affordable. The result is
 # {cell gain cost slow_slew_out fast_slew_out}: the hold that it gives at
 # the fast corner, the setup that it takes at the slow corner and its
-# output transitions.
+# output transitions. Where no one cell covers the need, the first cell of
+# the cheapest affordable pair that covers it is taken (the next round
+# takes the second), else the affordable cell that gives the most: on a
+# narrow window the largest cell first can leave too little for the
+# second (track input registers of run top-eco-cost).
 proc delay_cost::choose {need budget slow fast allowed} {
   set cover {}
   set most {}
+  set entries {}
   foreach cell $allowed {
     lassign [cell_delay slow $cell {*}$slow] cost - slow_out
     lassign [cell_delay fast $cell {*}$fast] - gain fast_out
     if {$cost > $budget} continue
     set entry [list $cell $gain $cost $slow_out $fast_out]
+    lappend entries $entry
     if {$gain >= $need && ($cover eq "" || $cost < [lindex $cover 2])} {
       set cover $entry
     }
@@ -163,5 +169,24 @@ proc delay_cost::choose {need budget slow fast allowed} {
       set most $entry
     }
   }
-  return [expr {$cover ne "" ? $cover : $most}]
+  if {$cover ne ""} {
+    return $cover
+  }
+  # Pairs: the second cell sits between the first and the pin, so it takes
+  # the first one's output transitions and the pin's load.
+  set pair {}
+  set pair_cost 0.0
+  foreach entry $entries {
+    lassign $entry cell gain cost slow_out fast_out
+    foreach second $allowed {
+      set cost_2 [lindex [cell_delay slow $second $slow_out [lindex $slow 1]] 0]
+      set gain_2 [lindex [cell_delay fast $second $fast_out [lindex $fast 1]] 1]
+      set total [expr {$cost + $cost_2}]
+      if {$gain + $gain_2 >= $need && $total <= $budget && ($pair eq "" || $total < $pair_cost)} {
+        set pair $entry
+        set pair_cost $total
+      }
+    }
+  }
+  return [expr {$pair ne "" ? $pair : $most}]
 }

@@ -59,6 +59,17 @@ set slow_gain 1.45
 # This session's timer came within 0.2 ps of sign-off's at the worst setup
 # and hold endpoints (runs top-rebuild-25 and top-signoff-25).
 set setup_guard_ps 4.0
+# The track input registers get a hold margin and a setup guard of their
+# own. Their window is narrow: at u_track_ingress.input_word[157] of this
+# build the slow session lists 100.2 ps of setup slack and the fast timer
+# -38.3 ps of hold, and an SLVT delay cell takes about 2.3 ps at SS for
+# each ps that it gives at FF. With the margin of 5 ps and the guard of
+# 4 ps no register of the 247 that missed hold could take its second cell
+# (first trial of run top-eco-cost); with 2 ps each the window holds both.
+# The legalizer moved the new cells 4.2 um at most there (1.2 um on
+# average), which the price's wire allowance of 4 um covers.
+set track_hold_margin_ps 2.0
+set track_setup_guard_ps 2.0
 set rounds 6
 
 # -----------------------------------------------------------------------------
@@ -150,6 +161,18 @@ proc cell_inputs {pin name} {
   return [list [list [slow_pin_slew $name] $load] [list $fast $load]]
 }
 
+# The delay cell that now drives a pin, by its name in the database
+# (insert_buffer appends a number to the name that it is given)
+proc driver_name {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [[$other getInst] getName]
+    }
+  }
+  utl::error FLW 1189 "No driver of [get_full_name $pin] after its delay cell."
+}
+
 # Every delay cell that the ECO adds, with the price that it was given
 set priced [open $dir/eco_cells.txt w]
 set new_cells {}
@@ -211,21 +234,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
       dict set unmendable $name "output port"
       continue
     }
+    set track [dict exists $track_endpoints $name]
+    set margin [expr {$track ? $track_hold_margin_ps : $hold_margin_ps}]
+    set guard [expr {$track ? $track_setup_guard_ps : $setup_guard_ps}]
+    if {$slack == $hold_margin_ps} {
+      set slack $margin
+    }
     set before [expr {[dict exists $added $name] ? [dict get $added $name] : 0.0}]
-    set need [expr {max($hold_margin_ps - $slack, [listed_need $listed $name $before $hold_margin_ps])}]
+    set need [expr {max($margin - $slack, [listed_need $listed $name $before $margin])}]
     if {$need <= 0} continue
     set budget [expr {([dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $::eco_setup_list_ps)
-                      - $setup_guard_ps - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
+                      - $guard - ([dict exists $spent $name] ? [dict get $spent $name] : 0.0)}]
     lassign [cell_inputs $pin $name] slow fast
-    set allowed [expr {[dict exists $track_endpoints $name] ? $delay_cost::track_cells : $delay_cost::cells}]
+    set allowed [expr {$track ? $delay_cost::track_cells : $delay_cost::cells}]
     set choice [delay_cost::choose $need $budget $slow $fast $allowed]
     if {$choice eq ""} {
       dict set unmendable $name [format "needs %.1f ps, setup affords %.1f ps at the slow corner" $need $budget]
       continue
     }
     lassign $choice cell delay cost slow_out
-    set cell_name eco_hold_[incr cells]
-    dict set touched [insert_delay_cell $pin $cell $cell_name] 1
+    dict set touched [insert_delay_cell $pin $cell eco_hold_[incr cells]] 1
+    set cell_name [driver_name $pin]
     dict set spent $name [expr {([dict exists $spent $name] ? [dict get $spent $name] : 0.0) + $cost}]
     dict set added $name [expr {$before + $delay}]
     dict set slow_slew_after $name $slow_out
@@ -282,8 +311,8 @@ dict for {name reason} $unmendable {
     continue
   }
   lassign $choice cell delay cost
-  set cell_name eco_hold_side_[incr side_cells]
-  dict set touched [insert_delay_cell $side $cell $cell_name] 1
+  dict set touched [insert_delay_cell $side $cell eco_hold_side_[incr side_cells]] 1
+  set cell_name [driver_name $side]
   puts $priced [format "%s %s %s %s %.1f %.2f %.1f %.1f %.1f" $cell_name $cell $side_name $name {*}$slow $delay $cost [expr {$budget - $cost}]]
   lappend new_cells [list $cell_name $cell $name {*}$slow $cost [expr {$budget - $cost}]]
   incr cells
@@ -374,7 +403,8 @@ set out [open $dir/eco_reprice.txt w]
 puts $out "# endpoints whose delay cells, priced again with their legalized wires, take more than the budget and guard left: endpoint, extra setup (ps), budget left (ps)"
 set over 0
 dict for {endpoint excess} $excess_of {
-  if {$excess > [dict get $left_of $endpoint] + $setup_guard_ps} {
+  set guard [expr {[dict exists $track_endpoints $endpoint] ? $track_setup_guard_ps : $setup_guard_ps}]
+  if {$excess > [dict get $left_of $endpoint] + $guard} {
     puts $out [format "%s %.1f %.1f" $endpoint $excess [dict get $left_of $endpoint]]
     incr over
   }
