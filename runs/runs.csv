@@ -76,3 +76,6 @@ top-eco-ports,2026-12-29,7c56509 (RTL of a669a9e; tile of tile-rebuild-ports),pt
 top-signoff-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,whole sign-off run with --record (signoff 1.6d; -j 10; 55 min),-36.1,-5772,+0.4,,2,291792,72424,SIGNOFF FAIL: 25 passed; failed clocks only on its pending row (every clock item passes: port skew 38.3 ps; clock pin slew 49.9 ps); open slack (setup -36.1 at 258 track input registers; hold passes: +0.4 func +0.8 shift at FF) electrical (8 slew pins as before) drc (2 V1.S.2 as before); 82030 placed cells; IR 1.52%; power 288.0 mW; clock skew 123.0 ps
 views-ports,2026-12-29,7c56509 on the final database of top-eco-ports,ptt_top,make views (4 threads) and make tile-top-timing,,,,,,,,views rc 0 in 14 min; tile-to-top FAIL at 7 of 16 positions: setup into tiles 0 1 6 9 11 12 15 at SS (worst -40.5 ps tile 1); hold passes at every position (worst +5.8 ps out of tile 3 at FF)
 flat-ports,2026-12-29,7c56509 on the sign-off outputs of top-signoff-ports and tile-signoff-ports,ptt_top,make flat-timing (-j 2) and make check-targets,-52.9,,+0.9,,,,,flat func SS setup -52.9 ps at 279 endpoints; hold passes (worst +0.9 ps FF); skew 169.3 ps SS and 120.2 ps FF (limit 100); boundary 7 negative of 64 (worst -40.5 ps); check-targets passes: SLVT top 9.8% tile 17.4%; channels 10.26 um
+tile-rebuild-cost,2026-12-30,7c56509 flow stages (RTL of a669a9e),ptt_tile,synthesis to GDS ECO and views from an empty folder (make tile),,,,0,,5780.2,39370,79 min; SIGNOFF PASS in tile-signoff-cost
+tile-signoff-cost,2026-12-30,13fc6b2 on the tile of tile-rebuild-cost,ptt_tile,whole sign-off run (signoff 1.6d; -j 3),,,,,,5780.2,39370,SIGNOFF PASS 28 checks; synth cells and cell area equal to tile-signoff-ports (other figures not compared)
+top-eco-cost,2026-12-30,8bf18ba (trial 3; trials 1 and 2 at b0a7153 and its edits) on the router output of the 7c56509 stages,ptt_top,ECO session before its router (stopped; not routed; not signed off),,,-6.6 (ECO timer FF before routing),0,,,72424,stages to the router equal to top-eco-ports (232 and 94 GRT cells; router 0 violations 1572603 um); DRC markers found at ICGx8DC CLK pin cuts (20.6 nm); trial 3 (Liberty prices; SLVT; 2 ps margin and guard; pairs): 938 delay cells; 227 endpoints left of which 219 track input registers (worst -6.63 ps FF by the ECO timer before routing); see runs/top-eco-cost.rst

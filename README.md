@@ -26,7 +26,9 @@ test after an older-numbered group, the AXI side's view of the core reset
 and the scan swap of clock gate test enables) and the ECO steps for the
 port registers, the clock leaves and the track inputs. Each level had a
 whole sign-off run. The tile passed (SIGNOFF PASS, 28 checks, run
-tile-signoff-ports), with every figure equal to that of the freeze build.
+tile-signoff-ports), with every figure equal to that of the freeze build,
+and passed again when rebuilt from an empty folder on 2026-12-30 (run
+tile-signoff-cost, SIGNOFF PASS, 28 checks).
 The top is not signed off: its run ends SIGNOFF FAIL (run
 top-signoff-ports). Of its checks, 25 pass, among them routing with no
 violation, LVS, IR drop, power, equivalence, the bench, coverage, mutants
@@ -40,9 +42,21 @@ limit and the deck finds 2 markers, as in the layout of run
 top-signoff-25. `signoff/pending` gives each with its cause. The setup
 figure is not yet back to that of the earlier build of run
 top-signoff-vt (-11.1 ps at 17 endpoints), nor the DRC count (1 marker).
-The run's figures were written to `runs/signoff.csv` with `--record`. Every ECO
-step in the tree runs in the ECO stage of `make eco-top`, and none is
-set aside.
+The run's figures were written to `runs/signoff.csv` with `--record`.
+
+The flow at HEAD is not the one that made this layout: since commit
+13fc6b2 the ECO stage of `make eco-top` prices each delay cell from the
+Liberty tables at the slew and load of its pin, gives the track input
+registers SLVT delay cells only with a hold margin and setup guard of 2 ps,
+and lays V1 blockages round the clock gate pin cuts at the two listed DRC
+markers (run top-eco-cost, `runs/top-eco-cost.rst`). On the same routed
+database, rebuilt from an empty folder, that ECO left 219 track input
+registers up to 6.6 ps short of hold at FF by its own timer, with setup
+met, so it was stopped before its router and no new layout was signed
+off. The last finished layout is therefore the one of commit 7c56509 (runs
+top-eco-ports and top-signoff-ports), whose figures the table gives;
+checking out 7c56509 rebuilds it. Every ECO step at HEAD runs in the ECO
+stage of `make eco-top`, and none is set aside.
 Figures come from the run and commit named in each row; `runs/runs.csv`
 lists every run and `runs/history.md` the earlier status and pictures.
 
@@ -107,14 +121,23 @@ Closed:
 
 Open:
 
-* Setup at SS at 258 track input registers (-36.1 ps). The hold ECO put
-  RVT delay cells (HB4xp67, 273 of them) on these paths, and its cost
-  table counts them at 77 ps at SS where they take 107 ps. The east
-  merge's crossing, which missed on the earlier layouts, passes. The
-  earlier build's figure (-11.1 ps at 17 endpoints) is not yet reached.
+* Setup at SS at 258 track input registers (-36.1 ps, layout of
+  7c56509). The hold ECO put RVT delay cells (HB4xp67, 273 of them) on
+  these paths, and its cost table counted them at 77 ps at SS where they
+  take 107 ps. The ECO at HEAD prices each cell from the Liberty tables,
+  but on this layout the track window is too narrow for both: every SLVT
+  delay cell costs about 2.3 ps at SS for each ps it gives at FF, and 219
+  registers then stay up to 6.6 ps short of hold (run top-eco-cost). The
+  window itself (the path from the input buffer to the register) must
+  widen. The earlier build's figure (-11.1 ps at 17 endpoints) is not
+  reached. The east merge's crossing passes.
 * 8 slew pins (5 first buffers of `clu_*` inputs under the south tile row,
   2 long wires to the banks' `lost_pulse` registers, one AND2 input) and 2
   DRC markers (V1.S.2), the same as on the layout of run top-signoff-25.
+  Both markers are the router's access via on the CLK pin of an ICGx8DC
+  clock gate, 20.6 nm corner to corner from a V1 cut of the cell's own
+  layout. The ECO at HEAD lays V1 blockages there for the router's repair
+  passes (`flow/top/eco_drc.tcl`); no finished route has tested it.
 * The skew across the hierarchy and the tile-to-top timing at 7
   positions, all by setup into a tile at SS (worst -40.5 ps, run
   views-ports), which sign-off, timing the tiles by their Liberty model,
@@ -125,7 +148,10 @@ Open:
   passes flat at both corners (+0.9 ps at FF).
 * The global-route hold repair still chooses RVT delay cells on the track
   input paths, so the window there depends on placement until the ECO's
-  threshold step.
+  threshold step, and its shift-mode step still prices delay cells by the
+  fixed table of `flow/top/hold_cells.tcl`. Neither was changed, so that
+  the router's output of 7c56509 repeated and the markers could be found
+  on it.
 * The AXI reset synchronizer's output (`axi_hold`) reaches the AXI
   channel registers as data through the masked handshakes. By reasoning
   alone, and with no test, this is harmless: those registers take the
